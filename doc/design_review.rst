@@ -151,9 +151,10 @@ corrupts a line or breaks a limit. Medium stops the flow or weakens a check.
        snoop's data was read from the refilled way (message model).
      - high
      - Rule: every ``FILLED`` waits for the responses of the snoops to its
-       bank that were in flight when it reached the top. The RTL still lets
-       ``FILLED`` pass a snoop that waits at the top for a credit, listed open.
-     - test=random seed 2 and test=reset (both fail on this), message model
+       bank that were in flight when it reached the top, including a snoop
+       that its bank has not answered yet or that waits at the top for a
+       credit.
+     - test=random (seeds 1 and 2), test=reset, message model
    * - P2
      - Two ``FILL`` requests to one set: the first line was displaced before
        its own data was in the way, and its writeback carried the older

@@ -17,7 +17,7 @@ module l2f_rsp_merge
   output logic [1:0][NUM_BANKS-1:0]      taken,
 
   // SNOOPS IN FLIGHT
-  input  logic [SNOOPS_IN_FLIGHT-1:0]              flight_done,   // answered by their banks, not yet left
+  input  logic [SNOOPS_IN_FLIGHT-1:0]              flight_valid,  // accepted, not yet left the port
   input  logic [SNOOPS_IN_FLIGHT-1:0][BANK_W-1:0]  flight_bank,
   input  logic                                     depart_valid,
   input  logic [3:0]                               depart_slot,
@@ -74,10 +74,10 @@ module l2f_rsp_merge
 
   assign bank_ready = land_free_q;
 
-  // A FILLED response waits until every snoop to its bank that was answered
+  // A FILLED response waits until every snoop to its bank that was in flight
   // when the response landed has left, because such a snoop may read the way
-  // that the fill hands to the new line. A snoop answered later saw the new
-  // line.
+  // that the fill hands to the new line. A snoop that arrives later can only
+  // see the new line.
   logic [SNOOPS_IN_FLIGHT-1:0]                 depart_mask;
   logic [NUM_BANKS-1:0][SNOOPS_IN_FLIGHT-1:0]  bank_flight;
   logic [NUM_BANKS-1:0][SNOOPS_IN_FLIGHT-1:0]  land_wait_q;   // snoops still ahead of the response
@@ -90,7 +90,7 @@ module l2f_rsp_merge
     for (int b = 0; b < NUM_BANKS; b++) begin
       logic [SNOOPS_IN_FLIGHT-1:0] to_bank;
       for (int s = 0; s < SNOOPS_IN_FLIGHT; s++) begin
-        to_bank[s] = flight_done[s] & (flight_bank[s] == BANK_W'(b));
+        to_bank[s] = flight_valid[s] & (flight_bank[s] == BANK_W'(b));
       end
       bank_flight[b] = to_bank;
     end

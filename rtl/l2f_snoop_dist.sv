@@ -50,7 +50,6 @@ module l2f_snoop_dist
   output logic [BANK_W-1:0]                        depart_bank,
   output logic [3:0]                               depart_entry,
   input  logic                                     kill_busy,      // no cancel notice can be taken now
-  output logic [SNOOPS_IN_FLIGHT-1:0]              flight_done,
   output logic [SNOOPS_IN_FLIGHT-1:0][BANK_W-1:0]  flight_bank
 );
 
@@ -141,7 +140,6 @@ module l2f_snoop_dist
   assign flight_valid = slot_valid;
   assign flight_line = slot_line;
   assign flight_bank = slot_bank;
-  assign flight_done = slot_valid & slot_done;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot_bank
     assign slot_bank[s] = slot_line[s][BANK_W-1:0];

@@ -211,7 +211,6 @@ module l2f_top
   logic [3:0]                               depart_entry;
   logic                                     kill_busy;
   logic [SNOOPS_IN_FLIGHT-1:0][BANK_W-1:0]  flight_bank;
-  logic [SNOOPS_IN_FLIGHT-1:0]              flight_done;
 
   l2f_snoop_dist u_snoop_dist (
     .clk             (clk),
@@ -251,7 +250,6 @@ module l2f_top
     .depart_bank     (depart_bank),
     .depart_entry    (depart_entry),
     .kill_busy       (kill_busy),
-    .flight_done     (flight_done),
     .flight_bank     (flight_bank)
   );
 
@@ -268,7 +266,7 @@ module l2f_top
     .bank_data     (bank_rsp_data),
     .bank_ready    (bank_rsp_ready),
     .taken         (rsp_taken),
-    .flight_done   (flight_done),
+    .flight_valid  (flight_valid),
     .flight_bank   (flight_bank),
     .depart_valid  (depart_valid),
     .depart_slot   (depart_slot),

@@ -19,7 +19,7 @@ the spine between them.
 routed to GDS on the RTL of commit 888230e, and its second full sign-off run
 (`l2f_bank_route_2`) passes every layout and timing check. The top
 has its clock tree but is not routed, and the bench has open failures (see
-below and `tb/pending`).
+below and `signoff/pending`).
 
 ## Targets and results
 
@@ -113,7 +113,7 @@ It ends with a line `N passed, N failed`.
 
 ## Open items
 
-What is not met yet stands in `tb/pending`, a row each. No full sign-off
+What is not met yet stands in `signoff/pending`, a row each. No full sign-off
 run has been made, so `signoff/pending` does not exist yet.
 
 - The bench fails three of its nine runs on the RTL at commit 888230e
