@@ -38,7 +38,8 @@ TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,L_1x_220
 # call the flow's steps without its own dependencies, so that an RTL file
 # saved during a run cannot start a second synthesis.
 TOP_SYNTH_FILES = $(TOP_RTL_FILES) constraints/l2f_top_func.sdc $(TOP_VIEWS)/l2f_bank.lef $(TOP_VIEWS)/l2f_bank_SS.lib
-TOP_FLOORPLAN_FILES = flow/l2f_top/floorplan.tcl flow/l2f_top/pins.tcl flow/l2f_top/pdn.tcl flow/l2f_top/setup.tcl \
+TOP_FLOORPLAN_FILES = flow/l2f_top/floorplan.tcl flow/l2f_top/pins.tcl flow/l2f_top/pdn.tcl flow/l2f_top/supply_pins.tcl \
+	flow/l2f_top/setup.tcl \
 	flow/lib/scan_swap.tcl $(TOP_VIEWS)/l2f_bank_FF.lib
 TOP_PLACE_FILES = flow/l2f_top/global_place.tcl flow/lib/scan_stitch.tcl flow/lib/placement_checks.tcl \
 	flow/lib/repair_placed.tcl

@@ -60,6 +60,7 @@ export MACRO_ROWS_HALO_X = $(TOP_HALO)
 export MACRO_ROWS_HALO_Y = $(TOP_HALO)
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_LIB)/scan_swap.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/supply_pins.tcl
 
 # SCAN
 # Chains 0 to 7 run through the banks. The top's own flops form chains 8 and 9,
@@ -72,6 +73,9 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_LIB)/repair_placed.tcl
 export TNS_END_PERCENT = 100
+# Slew is repaired with 30% to spare on Liberty's 320 ps limit, since routed
+# wires to the far banks read slower than placement's estimate.
+export SLEW_MARGIN = 30
 
 # CLOCK TREE
 # The trunk, the H-tree and the taps are built in clock.tcl. The tree builder
@@ -93,7 +97,9 @@ export TOP_CLOCK_DELAY_LIMIT = 16
 export CTS_ARGS = -clk_nets {clk_quarter0 clk_quarter1 clk_quarter2 clk_quarter3} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps: with 10, input ports missed by up to 7 ps at FF
+# once routed and extracted.
+export HOLD_SLACK_MARGIN = 20
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
