@@ -46,7 +46,7 @@ TOP_PLACE_FILES = flow/l2f_top/global_place.tcl flow/lib/scan_stitch.tcl flow/li
 TOP_CTS_FILES = flow/l2f_top/clock.tcl flow/l2f_top/clock_repair.tcl
 TOP_GRT_FILES = flow/l2f_top/global_route.tcl
 TOP_ROUTE_FILES =
-TOP_FINAL_FILES = flow/l2f_top/eco.tcl $(TOP_BANK_GDS)
+TOP_FINAL_FILES = $(TOP_BANK_GDS)
 
 TOP_SYNTH_NEXT = FLOORPLAN
 TOP_FLOORPLAN_NEXT = PLACEMENT
@@ -97,13 +97,28 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sum
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 
+# ECO
+# One round on the routed top as it stands, with the parasitics that sign-off
+# extracted from it: repair, route again where cells changed, fill, and the
+# finish steps. It writes the eco variant beside the base one, and a sign-off
+# run takes it with -D top_variant=eco.
+TOP_ECO_SIGNOFF ?= build/signoff/l2f_top
+top-eco:
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2f_top/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) \
+	  ECO_PARASITICS='WC $(abspath $(TOP_ECO_SIGNOFF))/parasitics/SS.spef BC $(abspath $(TOP_ECO_SIGNOFF))/parasitics/FF.spef'
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+	  do-6_report do-gds
+
 # SIGN-OFF
 # The full run of every check. It reads the final database and GDS, the bank's
 # final GDS and views, and the design's sources and bench, so it reruns when
 # any of them changes.
 TOP_SIGNOFF_OUT = build/signoff/l2f_top
 TOP_SIGNOFF_JOBS ?= 7
-TOP_SIGNOFF_FILES = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/1_2_yosys.v \
+TOP_VARIANT ?= base
+TOP_SIGNOFF_RESULTS = $(TOP_WORK)/results/asap7/l2f_top/$(TOP_VARIANT)
+TOP_SIGNOFF_FILES = $(TOP_SIGNOFF_RESULTS)/6_final.odb $(TOP_SIGNOFF_RESULTS)/6_final.gds $(TOP_RESULTS)/1_2_yosys.v \
 	signoff/l2f_top.toml signoff/l2f_top.limits.toml designs/l2f_top.json constraints/l2f_top_func.sdc \
 	constraints/l2f_top_shift.sdc $(TOP_BANK_GDS) $(TOP_BANK_VIEWS) $(TOP_BANK_REPORT) \
 	$(wildcard rtl/*.sv tb/*.sv model/*.sv) $(wildcard signoff/pending)
@@ -116,14 +131,15 @@ $(TOP_STAMPS)/signoff.sum: FORCE
 # A run that took copies of the bank's views and GDS is judged against those
 # copies and the bank's sign-off report on that GDS (TOP_BANK_REPORT).
 TOP_BANK_REPORT ?= build/signoff/l2f_bank/report.json
-TOP_SIGNOFF_VARS = -D bank_views=$(TOP_VIEWS) -D bank_gds=$(TOP_BANK_GDS) -D bank_report=$(TOP_BANK_REPORT)
+TOP_SIGNOFF_VARS = -D top_variant=$(TOP_VARIANT) -D bank_views=$(TOP_VIEWS) -D bank_gds=$(TOP_BANK_GDS) \
+	-D bank_report=$(TOP_BANK_REPORT)
 
 $(TOP_SIGNOFF_OUT)/report.json: $(TOP_STAMPS)/signoff.sum
 	signoff run signoff/l2f_top.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_VARS) 2>&1 \
 	  | tee $(TOP_WORK)/signoff.log | tail -40
 	test -f $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-signoff top-early top-picture
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-signoff top-early top-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb

@@ -3,14 +3,15 @@ design = "designs/l2f_top.json"
 patience = 3
 
 [vars]
+top_variant = "base"
 bank_views = "build/l2f_bank/views"
 bank_gds = "build/l2f_bank/results/asap7/l2f_bank/base/6_final.gds"
 bank_report = "build/signoff/l2f_bank/report.json"
 
 [files]
 synth = "build/l2f_top/results/asap7/l2f_top/base/1_2_yosys.v"
-odb = "build/l2f_top/results/asap7/l2f_top/base/6_final.odb"
-gds = "build/l2f_top/results/asap7/l2f_top/base/6_final.gds"
+odb = "build/l2f_top/results/asap7/l2f_top/$top_variant/6_final.odb"
+gds = "build/l2f_top/results/asap7/l2f_top/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -107,10 +107,6 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
 # FINISH
-# The ECO runs as the last hook of the fill step, on the routed design, and
-# writes the database that the final report and the GDS read.
-export POST_DENSITY_FILL_TCL = $(TOP_FLOW)/eco.tcl
-export ECO_HOLD_MARGIN = 5
 
 # The bank's own GDS is merged into the top's. Until the bank has one, the
 # merge leaves its cell empty, and sign-off's decks fail on it.

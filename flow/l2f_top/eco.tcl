@@ -1,94 +1,85 @@
-# The flow has already copied the routed database to 6_1_fill.odb when it
-# sources this file, and holds the routed design in memory. The ECO works on
-# that design and writes 6_1_fill.odb again, so the final report and the GDS
-# take the repaired layout.
-global block
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-proc extracted_timing {label} {
-  set spef $::env(RESULTS_DIR)/6_eco_$label.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  set report [open $::env(REPORTS_DIR)/6_eco.rpt a]
-  set line [format "%s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-  puts $report $line
-  close $report
-  utl::info FLW 981 "ECO $line"
-}
-
-# EXTRACTED TIMING
-# Both corners read the one extraction, since the kit has a single set of
-# rules.
-file delete $::env(REPORTS_DIR)/6_eco.rpt
+# SIGN-OFF PARASITICS
+# The round times the routed top with the SPEF that sign-off extracted from it,
+# one for each corner. The scan enable is left free, as in the flow, so that
+# shift paths get hold repair too.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extracted_timing before
-
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  utl::info FLW 982 "ECO: no violation on the routed database, nothing changed."
-  return
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+source $::env(LAYER_PARASITICS_FILE)
+foreach {corner spef} $::env(ECO_PARASITICS) {
+  read_spef -corner $corner $spef
 }
+source $::env(TOP_FLOW_LIB)/timing_reports.tcl
+report_corner_timing $::env(REPORTS_DIR)/5_4_eco_before.rpt
 
-# REPAIR
-# Only new and resized cells may move: every other cell is locked around
-# legalization, so that the routing around them stays.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+# PIN PLACES BEFORE
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }
+    dict set pins [$net getName] $places
+  }
+  return $pins
 }
 
 remove_fillers
-global_route -start_incremental
-repair_timing -setup -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+set before [net_pins $block]
+set masters {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    lassign [dict get $before [$inst getName]] master location
-    if {$master eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+# Only new and resized cells may move. Every other cell is locked around
+# legalisation, so that the routing around it stays.
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# Nets on a new, moved or resized cell lose their wires and are routed anew.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
+# Nets whose pins changed or moved lose their wires, so that the router lays
+# them again.
+set rerouted 0
+dict for {name places} [net_pins $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+  set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  incr rerouted
 }
-utl::info FLW 983 "ECO: [dict size $touched] nets routed again."
+utl::info FLW 940 "$rerouted nets to route again."
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+# ROUTE AND FILL
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
+check_placement
 global_connect
-check_placement -verbose
 
-extracted_timing after
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
