@@ -108,8 +108,8 @@ Pins
      - east, within the spine
      - M4
    * - ``VDD``, ``VSS``
-     - straps
-     - over the whole die
+     - about 520 each
+     - every 43.2 um along each M9 strap
      - M9
 
 The north pins face the L2 control and the data banks, and the east pins face
@@ -121,14 +121,19 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, with no power domains. Its grid
 is an M8 and M9 mesh over M7 and M6 straps, which join the M5 straps of the
-spine and of every bank. The chip connects to the M9 straps.
+spine and of every bank. The chip connects to the supply pins on the M9
+straps.
 
-We assume a regular bump pattern: one ``VDD`` and one ``VSS`` bump at each
-site of a 117 um grid, four columns by two rows, so that one pair sits over
-the centre of each bank. Each bump lands on the M9 straps beneath it, and the
-block's IR analysis feeds the grid only at those points. This is an
-assumption, and it is to be replaced by the chip's real bump map. A sparser
-map, or one whose bumps sit away from the banks, needs the IR check rerun.
+We assume that the chip's supply mesh lies above the block and drops onto its
+M9 straps along horizontal lines 43.2 um apart, placed symmetrically about the
+middle of the die. Each landing is a 1.6 x 1.6 um supply pin on an M9 strap,
+so that the block's supply pins are exactly its feed points, about 520 for
+each rail. The block's IR analysis feeds the grid only at those pins. This is
+an assumption, and it is to be replaced by the chip's real supply map. A
+sparser map needs the IR check rerun. A pattern of one bump pair over each
+bank, with nothing between, dropped 15% to 30% on the thin M9 of this kit in
+a trial on the floorplan, so the chip needs a mesh of its own above the
+block.
 
 The static drop inside the block is at most 3% of the supply on each rail,
 from the M9 feed points to any cell. It is shared as 2.0% for the top and

@@ -793,8 +793,16 @@ The grids by level are:
 - top: M5 straps in the spine and channels, M6 straps across the die that
   join the banks' M5 pins, M7 straps, and an M8 and M9 mesh.
 
-The top is fed at its M9 straps under an assumed bump pattern, which the
-integration notes state.
+The top is fed at supply pins on its M9 straps, every 43.2 um along each
+strap, under the assumption about the chip's supply mesh that the integration
+notes state. The sign-off drop analysis draws a hard block's current from the
+middle of each of its supply pins, so the top lays an M6 pair and an M8 pair
+along the middle line of each bank row, where that current enters its grid.
+M7 and M9 straps stand every 5.4 um, and the M8 straps at a twelfth of the
+row pitch, so that one pair falls on the middle line of both rows. A trial on
+the floorplan with the banks' power alone dropped 0.32% on ``VDD`` and 1.18% on
+``VSS``, where straps every 21.6 um and no middle-line pairs had dropped 4.2%
+on the routed top.
 
 Floorplan
 ---------
