@@ -118,7 +118,8 @@ BANK_VIEW_CORNER_LIBS = SS=WC_LIB_FILES TT=TC_LIB_FILES FF=BC_LIB_FILES
 
 # BANK_VIEW_AS_BUILT=1 writes them from the source as it stands, where a new RTL would rebuild it first.
 BANK_VIEW_PREREQUISITE = $(if $(BANK_VIEW_AS_BUILT),FORCE,$(BANK_VIEW_SOURCE))
-$(BANK_VIEWS)/l2f_bank_%.lib: $(BANK_VIEW_PREREQUISITE) constraints/l2f_bank_func.sdc flow/lib/write_views.tcl
+$(BANK_VIEWS)/l2f_bank_%.lib: $(BANK_VIEW_PREREQUISITE) constraints/l2f_bank_func.sdc flow/lib/write_views.tcl \
+  flow/lib/cut_resistance.tcl
 	@mkdir -p $(@D)
 	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEW_ODB=$(abspath $(BANK_VIEW_SOURCE)) VIEW_SDC=$(CURDIR)/constraints/l2f_bank_func.sdc \

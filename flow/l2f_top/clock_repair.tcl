@@ -24,9 +24,14 @@ proc mean {values} {
   expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}
 }
 
-# The bank's own tree, from the clock tree path arcs of its Liberty view:
-# the earliest and the latest register behind the clk pin.
-proc bank_tree {library} {
+# The bank's own tree: the earliest and the latest register behind the clk
+# pin, from TOP_BANK_TREE_<corner> where the flow sets it, else from the clock
+# tree path arcs of the bank's Liberty view.
+proc bank_tree {corner} {
+  if {[info exists ::env(TOP_BANK_TREE_$corner)]} {
+    return $::env(TOP_BANK_TREE_$corner)
+  }
+  set library $::env(TOP_BANK_LIB_$corner)
   set channel [open $library]
   set text [read $channel]
   close $channel
@@ -47,7 +52,7 @@ proc report_clock {title} {
   puts $report "\n$title"
   puts $report [format "%-8s %-22s %8s %8s %8s %8s" corner sinks min mean max count]
   foreach corner {WC BC} {
-    set tree [bank_tree $::env(TOP_BANK_LIB_$corner)]
+    set tree [bank_tree $corner]
     set all {}
     for {set index 0} {$index < 8} {incr index} {
       set arrival [lindex [clock_arrivals [get_pins u_bank$index/clk] $corner] 0]
@@ -172,7 +177,7 @@ report_clock "after the tree"
 # is within half a cell of it.
 proc tap_means {} {
   global block
-  set bank_mean [mean [bank_tree $::env(TOP_BANK_LIB_WC)]]
+  set bank_mean [mean [bank_tree WC]]
   set means {}
   foreach {index pins} [quarter_registers] {
     set banks [lmap pin [delay_loads $index bank] {

@@ -16,8 +16,16 @@ read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
     set_propagated_clock [all_clocks]
+    source [file dirname [info script]]/cut_resistance.tcl
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+    # The extraction annotates no net until its SPEF is read back. Without
+    # this the model held no wire at all, and the tree read 60 ps short.
+    set spef $::env(RESULTS_DIR)/$::env(VIEW_NAME).spef
+    write_spef $spef
+    read_spef $spef
+    report_parasitic_annotation
 } else {
     estimate_parasitics -placement
 }
