@@ -391,7 +391,10 @@ Writeback buffer
 
 - The buffer holds up to 16 victims tagged with bank, queue entry, line
   address and way. It takes at most one victim per cycle, in round robin over
-  the banks that offer one.
+  the banks that offer one. A bank's ``vic_ready`` and ``rsp_ready`` are
+  never high in the cycle after a take, because the bank registers the take
+  and shows the same head for one more cycle, so one bank hands over at most
+  one victim and one response every two cycles.
 - Every snoop is compared with every entry in the cycle that it reaches the
   buffer. Each entry counts the snoops in flight that match it, and an entry
   with a non-zero count is not sent from the next cycle on.
@@ -469,8 +472,10 @@ the clock edge first samples ``rst_n`` low.
   cycle R+1. The registers that drive them therefore take the ``rst_n`` pin
   itself, through a buffered wire from the west edge, and not the top's
   registered copy, which is low only from R+1.
-- The top registers ``rst_n`` at the west edge, and every other register of
-  the top takes that registered copy.
+- The top registers ``rst_n`` at the west edge. Each unit of the top takes a
+  copy of its own, registered once more from that register, so that no single
+  reset net crosses the spine. The units therefore enter reset in cycle R+2,
+  while the ports are already closed from R+1.
 - The top sends a registered reset to each bank, which registers it again,
   and holds its own reset until the banks' reset has taken effect. A reset
   pulse of one cycle therefore resets both levels.
@@ -641,12 +646,15 @@ victim every 16 cycles each.
 - Capacity. Eight banks at depth 4 hold 32 entries. That covers the 16-entry
   buffer, one victim on offer from each bank (8 more) and the entries freed
   but not yet refilled, with room to spare. At depth 12 the banks hold 96.
-- Rate. A freed entry is refilled and back in the buffer in about 7 to 8
-  cycles (planned): the notice takes 3 cycles to free it, the walker's next
-  S3 queues a new victim within 2, and the offer and take take 2 more. One
-  bank can therefore supply up to ``VQ_DEPTH`` / 8 lines a cycle and at most
-  one, which is 0.5 at depth 4 and 1 from depth 8 up, against the 1/16 each
-  that eight banks need.
+- Rate. A freed entry is refilled and back in the buffer in about 10
+  cycles: the notice takes 3 cycles to free it, the walker's next S3 queues a
+  new victim within 2, and from the offer to the buffer takes about 5, since
+  the offer and the take are both registered at the bank's pins and the
+  buffer's intake queue registers the victim once more. One
+  bank can therefore supply up to ``VQ_DEPTH`` / 10 lines a cycle and at most
+  one every two cycles, which is 0.4 at depth 4 and 0.5 from depth 8 up,
+  against the 1/16 each that eight banks need. The bench measured 2.000
+  cycles per line at depths 4, 8 and 12.
 - Fully dirty sets. At depth 8 one read can queue all eight ways of a set when
   the queue is empty. At depth 4 half of them wait for the next pass, while
   the walker goes on with other sets.
