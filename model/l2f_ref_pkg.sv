@@ -123,6 +123,30 @@ package l2f_ref_pkg;
 
   // REQUESTS
   typedef struct {
+    int bank;
+    int set;
+    int way;
+  } place_t;
+
+  // What a STATUS read can show, as far as configuration packets decide it
+  typedef struct {
+    bit     busy;
+    bit     complete;
+    int     ecc_count;
+    int     ecc_pending;
+    int     place_state;
+    place_t place;
+    bit     overflow;
+    longint t_overflow;
+  } status_view_t;
+
+  typedef struct {
+    longint      t_accept;
+    bit          start;
+    logic [31:0] wdata;
+  } config_write_t;
+
+  typedef struct {
     int          chan;
     logic [7:0]  id;
     logic [63:0] packet;
@@ -135,6 +159,7 @@ package l2f_ref_pkg;
     bit          malformed;
     int          expect_status;  // directed expectation, -1 for none
     logic [3:0]  model_status;   // decided at acceptance for configuration writes
+    status_view_t status_before; // STATUS as the packets accepted before a read left it
     int          credit_min;     // credits held over the request's life
     int          credit_max;
     longint      t_push;
@@ -195,12 +220,6 @@ package l2f_ref_pkg;
     longint      t_accept;
   } fill_t;
 
-  typedef struct {
-    int bank;
-    int set;
-    int way;
-  } place_t;
-
   // Error kinds of a stored codeword
   localparam byte ERR_NONE = 0;
   localparam byte ERR_SINGLE = 1;
@@ -227,6 +246,7 @@ package l2f_ref_pkg;
     place_t     place_candidates [$];
     bit         overflow;
     longint     t_overflow;
+    config_write_t config_writes [$];   // starts and STATUS clears, in order of acceptance
 
     // INJECTION
     bit inject_armed [NUM_BANKS];
@@ -270,6 +290,7 @@ package l2f_ref_pkg;
       place_candidates.delete();
       overflow = 1'b0;
       t_overflow = -1000;
+      config_writes.delete();
     endfunction
 
     // Lines held dirty by the L2 that a reset throws away
@@ -437,6 +458,7 @@ package l2f_ref_pkg;
     endfunction
 
     function void prune(longint now);
+      while (config_writes.size() > 0 && config_writes[0].t_accept + 4000 < now) void'(config_writes.pop_front());
       for (int i = victims.size() - 1; i >= 0; i--)
         if (victims[i].status != V_QUEUED && victims[i].t_end + 4000 < now
             && (victims[i].status == V_CANCELLED || victims[i].t_credit >= 0))
@@ -449,16 +471,25 @@ package l2f_ref_pkg;
     function void accept(inout req_t r);
       int b = bank_of(r.line);
       int s = set_of(r.line);
+      config_write_t write;
       if (r.malformed) return;
       if (r.config_op) begin
         r.model_status = RSP_CFG_OK;
-        if (r.op == OP_CFG_WRITE && r.index == REG_CTRL && r.wdata[0]) begin
+        write.t_accept = r.t_accept;
+        write.start = 1'b0;
+        write.wdata = r.wdata;
+        if (r.op == OP_CFG_READ && r.index == REG_STATUS) begin
+          r.status_before = status_now();
+        end else if (r.op == OP_CFG_WRITE && r.index == REG_CTRL && r.wdata[0]) begin
           if (busy) begin
             r.model_status = RSP_BUSY;
           end else begin
             start_flush(r.wdata[15:8], r.t_accept);
+            write.start = 1'b1;
+            config_writes.push_back(write);
           end
         end else if (r.op == OP_CFG_WRITE && r.index == REG_STATUS) begin
+          config_writes.push_back(write);
           if (r.wdata[1]) complete = 1'b0;
           if (r.wdata[2]) begin
             ecc_count = 0;
@@ -814,31 +845,89 @@ package l2f_ref_pkg;
       return "";
     endfunction
 
+    function status_view_t status_now();
+      status_view_t view;
+      view.busy = busy;
+      view.complete = complete;
+      view.ecc_count = ecc_count;
+      view.ecc_pending = ecc_pending;
+      view.place_state = place_state;
+      view.place = place;
+      view.overflow = overflow;
+      view.t_overflow = t_overflow;
+      return view;
+    endfunction
+
+    // Configuration packets act in the order of acceptance, so a STATUS read
+    // that a start or a clear follows on channel 0 returns the value from
+    // before it, even when its response comes after the model has applied the
+    // later packet. Those fields are taken from the read's own acceptance.
     function string check_status(input req_t r, input logic [31:0] value, input longint now);
-      string problem = "";
-      int lo = ecc_count;
-      int hi = ecc_count + ecc_pending > 255 ? 255 : ecc_count + ecc_pending;
-      int count = int'(value[15:8]);
+      status_view_t seen = status_now();
+      bit          started_later = 1'b0;
+      logic [31:0] cleared_later = '0;
+      string       problem = "";
+      int          count = int'(value[15:8]);
+      int          lo;
+      int          hi;
+
+      // Packets accepted after the read
+      foreach (config_writes[i])
+        if (config_writes[i].t_accept > r.t_accept) begin
+          if (config_writes[i].start) started_later = 1'b1;
+          else cleared_later |= config_writes[i].wdata;
+        end
+      if (started_later) begin
+        seen = r.status_before;
+      end else begin
+        if (cleared_later[1]) seen.complete = r.status_before.complete;
+        if (cleared_later[2]) begin
+          seen.ecc_count = r.status_before.ecc_count;
+          seen.place_state = r.status_before.place_state;
+          seen.place = r.status_before.place;
+        end
+        if (cleared_later[3]) begin
+          seen.overflow = r.status_before.overflow;
+          seen.t_overflow = r.status_before.t_overflow;
+        end
+      end
+      lo = seen.ecc_count;
+      hi = seen.ecc_count + seen.ecc_pending > 255 ? 255 : seen.ecc_count + seen.ecc_pending;
+
+      // Busy and complete
       if (!value[4]) problem = {problem, " initialised reads 0;"};
       if (value[7:5] != 0 || value[31:30] != 0) problem = {problem, $sformatf(" reserved bits set in %h;", value)};
       if (value[0] && value[1]) problem = {problem, " busy and complete both read 1;"};
-      if (busy) begin
+      if (seen.busy) begin
         if (!value[0] && !value[1]) problem = {problem, " busy reads 0 during a flush;"};
-        if (value[1]) problem = {problem, complete_seen(now)};
+        if (value[1] && !started_later) begin
+          problem = {problem, complete_seen(now)};
+          lo = hi;
+          if (cleared_later[1]) complete = 1'b0;
+          if (cleared_later[2]) begin
+            ecc_count = 0;
+            place_state = 0;
+          end
+        end
       end else begin
         if (value[0]) problem = {problem, " busy reads 1 with no flush running;"};
-        if (value[1] != complete) problem = {problem, $sformatf(" complete reads %0d, expected %0d;", value[1], complete)};
+        if (value[1] != seen.complete)
+          problem = {problem, $sformatf(" complete reads %0d, expected %0d;", value[1], seen.complete)};
       end
-      lo = ecc_count;
-      hi = ecc_count + ecc_pending > 255 ? 255 : ecc_count + ecc_pending;
+
+      // Error count and place
       if (count < lo || count > hi) problem = {problem, $sformatf(" error count %0d, expected %0d to %0d;", count, lo, hi)};
       if (value[2] != (count != 0)) problem = {problem, $sformatf(" error bit %0d with count %0d;", value[2], count)};
-      if (count != 0 && place_state == 1 && !busy
-          && (value[18:16] != place.bank[2:0] || value[26:19] != place.set[7:0] || value[29:27] != place.way[2:0]))
+      if (count != 0 && seen.place_state == 1 && !seen.busy
+          && (value[18:16] != seen.place.bank[2:0] || value[26:19] != seen.place.set[7:0]
+              || value[29:27] != seen.place.way[2:0]))
         problem = {problem, $sformatf(" error place bank %0d set %0d way %0d, expected bank %0d set %0d way %0d;",
-                                      value[18:16], value[26:19], value[29:27], place.bank, place.set, place.way)};
-      if (!(t_overflow + 3 >= r.t_accept && t_overflow <= now) && value[3] != overflow)
-        problem = {problem, $sformatf(" credit overflow reads %0d, expected %0d;", value[3], overflow)};
+                                      value[18:16], value[26:19], value[29:27], seen.place.bank, seen.place.set,
+                                      seen.place.way)};
+
+      // Credit overflow
+      if (!(seen.t_overflow + 3 >= r.t_accept && seen.t_overflow <= now) && value[3] != seen.overflow)
+        problem = {problem, $sformatf(" credit overflow reads %0d, expected %0d;", value[3], seen.overflow)};
       return problem == "" ? "" : {"STATUS", problem};
     endfunction
 

@@ -7,9 +7,9 @@ module l2f_tb;
   // acceptance, after which no writeback of its line may leave until it is answered.
   localparam longint SNOOP_HOLD_LAG = 4;
 
-  // A FILLED response waits for every snoop to its bank that was in flight when
-  // it reached the top; a snoop accepted this many cycles earlier surely was.
-  localparam longint FILLED_SNOOP_LAG = 16;
+  // Liveness bound of a FILL in an otherwise quiet bank. The interface gives
+  // no latency for FILLED, so the bench waits this long before it calls one lost.
+  localparam int FILL_LIVENESS = 1000;
 
   localparam longint STALL_LIMIT = 20000;
   localparam int CREDIT_HISTORY = 4096;
@@ -121,6 +121,7 @@ module l2f_tb;
   int     chan_queue [2][$];
   int     snoop_queue [$];
   int     snoop_flight [$];
+  int     snoop_answered;        // the last snoop whose response left
   int     id_owner [2][256];
   logic [7:0] next_id [2];
   int     set_requests [NUM_BANKS][NUM_SETS];
@@ -335,6 +336,7 @@ module l2f_tb;
       return;
     end
     h = snoop_flight.pop_front();
+    snoop_answered = h;
     snoops[h].t_response = cycle;
     snoops[h].answer = answer;
     snoops[h].phase = PH_ANSWERED;
@@ -365,6 +367,22 @@ module l2f_tb;
     if (credit_on_snoop == h) begin
       credit_release++;
       credit_on_snoop = -1;
+    end
+  endfunction
+
+  // A FILLED response cannot reach the top before its FILL was accepted, so
+  // every snoop to its bank accepted in that cycle or earlier was either in
+  // flight when the response reached the top or had already left. Such a snoop
+  // must therefore have left in an earlier cycle than the FILLED. Snoops
+  // accepted later may or may not have been in flight, and are not checked.
+  function automatic void filled_after_snoops(req_t r);
+    int ahead [$] = snoop_flight;
+    if (snoop_answered >= 0 && snoops[snoop_answered].t_response == cycle) ahead.push_back(snoop_answered);
+    foreach (ahead[i]) begin
+      snoop_t s = snoops[ahead[i]];
+      if (bank_of(s.line) == bank_of(r.line) && s.t_accept <= r.t_accept)
+        mismatch($sformatf("FILLED of %h, accepted in cycle %0d, not after the response of a snoop to %h, accepted in %0d",
+                           r.line, r.t_accept, s.line, s.t_accept));
     end
   endfunction
 
@@ -440,13 +458,7 @@ module l2f_tb;
       mismatch($sformatf("%s to %h (op %h, channel %0d, ID %h, accepted in cycle %0d): %s",
                          r.config_op ? "configuration" : "request", r.line, r.op, chan, id, r.t_accept, text));
     end
-    if (e.kind == EF_FILLED)
-      foreach (snoop_flight[i]) begin
-        snoop_t s = snoops[snoop_flight[i]];
-        if (bank_of(s.line) == bank_of(r.line) && s.t_accept + FILLED_SNOOP_LAG <= cycle)
-          mismatch($sformatf("FILLED of %h passed a snoop to %h in its bank, accepted in cycle %0d and not yet answered",
-                             r.line, s.line, s.t_accept));
-      end
+    if (e.kind == EF_FILLED) filled_after_snoops(r);
     if (e.kind == EF_FILLED) text = memsys.filled(e);
     else if (e.kind == EF_UPDATED) text = memsys.updated(e);
     else text = "";
@@ -652,8 +664,10 @@ module l2f_tb;
       void'(push_packet(0, OP_CFG_READ, ST_I, '0, REG_STATUS, '0, -1, 0));
     else if (pick < 85)
       void'(push_packet(0, OP_CFG_READ, ST_I, '0, REG_LEVELS, '0, -1, 0));
-    else if (gen_phase == 0)
+    else if (gen_phase == 0) begin
+      void'(push_packet(0, OP_CFG_READ, ST_I, '0, REG_STATUS, '0, -1, 0));
       void'(push_packet(0, OP_CFG_WRITE, ST_I, '0, REG_STATUS, 32'h0000000A, -1, 0));
+    end
     else
       void'(push_packet(0, OP_CFG_READ, ST_I, '0, REG_STATUS, '0, -1, 0));
   endfunction
@@ -1022,17 +1036,27 @@ module l2f_tb;
     wait_quiet();
   endtask
 
-  // Clean FILLs into the target set until one displaces its dirty line; that
-  // FILL then waits for the victim's writeback and gets no response.
+  // Clean FILLs into the target set until one displaces its dirty line. With
+  // no credit held, that FILL waits for the victim's writeback. It is known by
+  // the victim entering the writeback buffer, or by no response within the
+  // liveness bound when the buffer is full.
   task automatic displace_dirty(int bank, int set, output int blocked);
-    int h;
+    int          h;
+    int          entries;
+    longint      since;
+    logic [31:0] value;
     blocked = -1;
     for (int tries = 0; tries < 3 * NUM_WAYS; tries++) begin
+      read_register(REG_LEVELS, value);
+      entries = int'(value[8:4]);
       request(0, OP_FILL, ST_S, random_line(bank, set), -1, h);
-      for (int wait_cycles = 0; wait_cycles < 60 && reqs[h].phase != PH_ANSWERED; wait_cycles++) tick();
-      if (reqs[h].phase != PH_ANSWERED) begin
-        blocked = h;
-        return;
+      since = cycle;
+      while (reqs[h].phase != PH_ANSWERED) begin
+        read_register(REG_LEVELS, value);
+        if (int'(value[8:4]) > entries || cycle - since > FILL_LIVENESS) begin
+          blocked = h;
+          return;
+        end
       end
     end
     mismatch($sformatf("%0d FILLs into bank %0d set %0d never displaced its dirty line", 3 * NUM_WAYS, bank, set));
@@ -1333,7 +1357,8 @@ module l2f_tb;
       snoop_on_writeback_delay = offset;
       for (int tries = 0; tries < 3 * NUM_WAYS && !writebacks_of.exists(target); tries++) begin
         request(0, OP_FILL, ST_S, random_line(5, 60), -1, fill);
-        for (int t = 0; t < 60 && reqs[fill].phase != PH_ANSWERED && !writebacks_of.exists(target); t++) tick();
+        for (int t = 0; t < FILL_LIVENESS && reqs[fill].phase != PH_ANSWERED && !writebacks_of.exists(target); t++)
+          tick();
       end
       if (!writebacks_of.exists(target)) mismatch($sformatf("writeback of %h never left", target));
       tick(40);
@@ -1456,7 +1481,7 @@ module l2f_tb;
     displace_dirty(6, 80, blocked);
     tick(20);
     do_snoop(SNP_READ_UNIQUE, target, ANS_DT | ANS_PD | ANS_Q | ANS_WU, h);
-    for (int t = 0; t < 200 && blocked >= 0 && reqs[blocked].phase != PH_ANSWERED; t++) tick();
+    for (int t = 0; t < FILL_LIVENESS && blocked >= 0 && reqs[blocked].phase != PH_ANSWERED; t++) tick();
     if (blocked >= 0 && reqs[blocked].phase != PH_ANSWERED)
       mismatch("FILL not answered after a snoop cancelled its victim");
     else if (blocked >= 0 && reqs[blocked].t_response <= snoops[h].t_response)
@@ -1524,6 +1549,7 @@ module l2f_tb;
     line_t       other;
     int          h;
     int          w;
+    int          cleared;
     logic [31:0] value;
     auto_credits(14, 14);
 
@@ -1629,9 +1655,16 @@ module l2f_tb;
     read_register(REG_STATUS, value);
     if (value[15:8] != 8'd2 || value[18:16] != 3'd3)
       mismatch($sformatf("STATUS %h after a second double-bit error", value));
-    write_register(REG_STATUS, 32'h00000004);
+
+    // A read accepted right ahead of the clear returns the value before it
+    config_request(OP_CFG_READ, REG_STATUS, '0, RSP_CFG_OK, h);
+    config_request(OP_CFG_WRITE, REG_STATUS, 32'h00000006, RSP_CFG_OK, cleared);
+    wait_request(h);
+    wait_request(cleared);
+    if (!reqs[h].response[1] || !reqs[h].response[2] || reqs[h].response[15:8] != 8'd2)
+      mismatch($sformatf("STATUS %h read just ahead of its clear", reqs[h].response[31:0]));
     read_register(REG_STATUS, value);
-    if (value[2] || value[15:8] != 0) mismatch($sformatf("STATUS %h after the error was cleared", value));
+    if (value[1] || value[2] || value[15:8] != 0) mismatch($sformatf("STATUS %h after the error was cleared", value));
   endtask
 
   function automatic logic [31:0] inject_value(int bank, bit double_flip, int first, int second);
@@ -1735,10 +1768,16 @@ module l2f_tb;
     tick(10);
     begin
       logic [31:0] value;
+      int          h;
+      int          cleared;
       read_register(REG_STATUS, value);
       if (!value[3]) mismatch("credit overflow not flagged");
       read_register(REG_LEVELS, value);
-      write_register(REG_STATUS, 32'h00000008);
+      config_request(OP_CFG_READ, REG_STATUS, '0, RSP_CFG_OK, h);
+      config_request(OP_CFG_WRITE, REG_STATUS, 32'h00000008, RSP_CFG_OK, cleared);
+      wait_request(h);
+      wait_request(cleared);
+      if (!reqs[h].response[3]) mismatch("credit overflow cleared ahead of a read accepted before the clear");
       read_register(REG_STATUS, value);
       if (value[3]) mismatch("credit overflow not cleared");
     end
@@ -1819,6 +1858,7 @@ module l2f_tb;
     credit_release = 0;
     credit_extra = 1'b0;
     credit_on_snoop = -1;
+    snoop_answered = -1;
     snoop_on_writeback = -1;
     snoop_on_writeback_delay = 0;
     record_writebacks = 1'b0;
