@@ -24,13 +24,9 @@ proc mean {values} {
   expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}
 }
 
-# The bank's own tree: the earliest and the latest register behind the clk
-# pin, from TOP_BANK_TREE_<corner> where the flow sets it, else from the clock
-# tree path arcs of the bank's Liberty view.
+# The bank's own tree, from the clock tree path arcs of its Liberty view:
+# the earliest and the latest register behind the clk pin.
 proc bank_tree {corner} {
-  if {[info exists ::env(TOP_BANK_TREE_$corner)]} {
-    return $::env(TOP_BANK_TREE_$corner)
-  }
   set library $::env(TOP_BANK_LIB_$corner)
   set channel [open $library]
   set text [read $channel]

@@ -100,12 +100,6 @@ export CTS_ARGS = -clk_nets {clk_quarter0 clk_quarter1 clk_quarter2 clk_quarter3
 # Hold is repaired to 20 ps: with 10, input ports missed by up to 7 ps at FF
 # once routed and extracted.
 export HOLD_SLACK_MARGIN = 20
-# The bank's registers sit 157.6 to 210.4 ps behind its clk pin at SS and 89.7
-# to 120.5 ps at FF in flat timing of the routed bank under the top. Its
-# Liberty view gives 131 to 194 and 78 to 113 ps, since it takes no slew at the
-# clk pin, so the top balances its registers to the flat figures.
-export TOP_BANK_TREE_WC = 157.6 210.4
-export TOP_BANK_TREE_BC = 89.7 120.5
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
