@@ -816,25 +816,31 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with two rows of four banks on either side of
-the spine. The figures below are first estimates. Their derivation is in the
-floorplan note, and the outline is fixed at RTL freeze from the placed banks.
+the spine. It was fixed at RTL freeze from the placed bank, and its derivation
+is in the floorplan note.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - estimate
-   * - bank cells and SRAMs
-     - about 2,700 um2 of cells after repair and 2,809 um2 of SRAM
-   * - bank outline at 53% utilisation
-     - about 107 x 97 um (5,509 / 0.53 = 10,390 um2)
+     - plan estimate
+     - at RTL freeze
+   * - bank cells and SRAMs, placed
+     - about 2,700 um2 of cells and 2,809 um2 of SRAM
+     - 5,013.2 um2 in all (run ``l2f_bank_route_2``)
+   * - bank outline
+     - about 107 x 97 um
+     - 107.136 x 92.88 um, 52.6% of its 9,523.4 um2 core
    * - channels between banks
      - 10 um, at most 12
+     - 9.936 um
    * - spine
      - about 30 um high, full width
+     - 38.88 um high, full width
    * - die
-     - about 468 x 234 um, 4 x 107 + 3 x 10 + 10 wide and 2 x 97 + 30 + 10
-       high
+     - about 468 x 234 um
+     - 468.72 x 234.36 um, 4 x 107.136 + 3 x 9.936 + edge strips wide and
+       2 x 92.88 + 38.88 + edge strips high
 
 The south banks are placed R0 and the north banks MX, so every bank's pin
 edge faces the spine. Inside a bank the four SRAMs stand in a row along the
@@ -899,6 +905,8 @@ power.
 Status
 ------
 
-RTL freeze has not been declared. Until then the outline, the partition port
-budgets and the planned figures above may still move, and the outline is not
-yet part of the locked limits.
+RTL freeze is declared at commit cf83033, the last change to ``rtl/``. Every
+bench run passes on it. The bank outline of 107.136 x 92.88 um and the die
+outline of 468.72 x 234.36 um above are fixed with it, and can join the locked
+limits. A later RTL change needs a reason from a report, a review finding or
+a failing test, and each run record names the RTL commit that it used.
