@@ -230,6 +230,36 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 set_false_path -setup -from [get_ports $::env(SCAN_ENABLE_PORT)]
+
+# INPUT BUFFERS
+# Hold repair leaves a net alone when a port drives it, and the chain heads and
+# some snoop inputs reached their flops straight from the pin. Every input
+# whose net reaches anything but one buffer gets a buffer beside its pin.
+set added 0
+set input_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [$port getName] eq "clk"} continue
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 0} continue
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match BUF* [$first getName]]} continue
+  set name [string map {[ _ ] _} [$port getName]]
+  set buffer [odb::dbInst_create $block $input_buffer input_${name}_buffer]
+  set net [odb::dbNet_create $block input_${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr added
+}
+detailed_placement
+utl::info FLW 975 "$added input ports buffered."
 estimate_parasitics -placement
 
 repair_design_helper
