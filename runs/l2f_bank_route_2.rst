@@ -97,3 +97,26 @@ database is the way to take it back to 10 ps if the flat run asks for it; the
 round was tried on the first routed bank (see the ECO record). Arrivals, and
 paths through the SRAMs, rest on the SRAM's typical-only model and are
 estimates. Not checked: flat timing across both levels.
+
+Sign-off again on the same database
+-----------------------------------
+
+Once the bench passed (RTL of commit cf83033, whose bank files differ from
+888230e only in comments, and the bench of commit 67c93cc), sign-off ran
+again on this database, every check, 24 minutes on 6 cores:
+
+.. code-block:: text
+
+   PASS  bench        12 of 12 items passed, 647 s
+   PASS  coverage     3 of 3 items passed, 718 s
+   PASS  rtl          7 of 7 items passed, 1076 s
+   PASS  gatesim      18 of 18 items passed, 1276 s
+   PASS  drc          3 of 3 items passed, 1323 s
+   PASS  mutants      2 of 2 items passed, 1438 s
+   SIGNOFF PASS l2f_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The mutant check passed with survivors, which it lists by line (among them
+the walker's group mask, the fill pointer's reset value and a dead-entry
+bit of the victim queue). Each survivor is to get a better test. Flat timing
+on routed data read hold inside the banks at no less than +14.3 ps at FF
+through their pins (``l2f_top_route_2``).
