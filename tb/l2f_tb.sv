@@ -131,6 +131,9 @@ module l2f_tb;
   bit     touched [line_t];
   int unsigned writebacks_of [line_t];
   longint last_writeback_of [line_t];
+  line_t  last_written_back;
+  bit     check_walk_order;
+  int     last_set_written [NUM_BANKS];
 
   // RESET TRACKING
   bit     rst_drive;
@@ -401,6 +404,13 @@ module l2f_tb;
     writebacks_of[line] = (writebacks_of.exists(line) ? writebacks_of[line] : 0) + 1;
     if (tracing && line == traced) $display("trace %0d: writeback way %0d entry %0d", cycle, way, packet[40:37]);
     last_writeback_of[line] = cycle;
+    last_written_back = line;
+    if (check_walk_order) begin
+      if (set_of(line) < last_set_written[bank_of(line)])
+        mismatch($sformatf("writeback of %h from set %0d after one from set %0d of its bank in a first pass", line,
+                           set_of(line), last_set_written[bank_of(line)]));
+      last_set_written[bank_of(line)] = set_of(line);
+    end
     foreach (snoop_flight[i]) begin
       snoop_t s = snoops[snoop_flight[i]];
       if (s.line == line && cycle >= s.t_accept + SNOOP_HOLD_LAG)
@@ -911,6 +921,13 @@ module l2f_tb;
     while (snoops[h].phase == PH_WAITING || snoops[h].phase == PH_ACCEPTED) tick();
   endtask
 
+  task automatic wait_fill(int h);
+    for (int t = 0; t < FILL_LIVENESS && reqs[h].phase != PH_ANSWERED; t++) tick();
+    if (reqs[h].phase != PH_ANSWERED)
+      mismatch($sformatf("FILL of %h, accepted in cycle %0d, not answered in %0d cycles", reqs[h].line, reqs[h].t_accept,
+                         FILL_LIVENESS));
+  endtask
+
   task automatic do_request(int chan, logic [3:0] op, logic [2:0] state, line_t line, int expect_status,
                             output int h);
     request(chan, op, state, line, expect_status, h);
@@ -1141,6 +1158,7 @@ module l2f_tb;
     longint      seen;
     logic [31:0] value;
     line_t       late [$];
+    line_t       lines [$];
     auto_credits(14, 14);
 
     config_request(OP_CFG_WRITE, REG_CTRL, 32'h0000FF01, RSP_CFG_OK, start);
@@ -1193,6 +1211,19 @@ module l2f_tb;
     wait_complete(32);
     read_register(REG_LEVELS, value);
     if (value[15:12] != 4'hF) mismatch($sformatf("LEVELS banks done %h after a flush of banks 0 to 3", value[19:12]));
+
+    // The first pass reads the sets in order. With one dirty line in every
+    // sixteen sets of each bank there are credits to spare, so each bank's
+    // writebacks leave in set order.
+    lines.delete();
+    for (int group = 0; group < NUM_SETS / 16; group++)
+      for (int b = 0; b < NUM_BANKS; b++) lines.push_back(random_line(b, 16 * group + (3 * group + 5 * b) % 16));
+    fill_lines(lines, ST_M);
+    wait_quiet();
+    for (int b = 0; b < NUM_BANKS; b++) last_set_written[b] = -1;
+    check_walk_order = 1'b1;
+    flush(8'hFF, 32);
+    check_walk_order = 1'b0;
   endtask
 
   function automatic int far_set(longint since_start);
@@ -1400,6 +1431,101 @@ module l2f_tb;
       if (blocked >= 0) wait_request(blocked);
       wait_complete(32);
     end
+
+    // The snoop compared in the cycle that a credit sends its line, with the
+    // send at every place of the sent list. Every credit is back before each
+    // drain, so a pass sends nine lines and moves the target one place on.
+    for (int pass = 0; pass < 3 * WB_CREDITS; pass++) begin
+      longint at;
+      redirty_target(5, 60, target);
+      while (credit_due.size() > 0) tick();
+      drain_credits(0);
+      displace_dirty(5, 60, blocked);
+      tick(12);
+      at = cycle + 4;
+      credit_release_at.push_back(at);
+      h = push_snoop(pass % 2 == 0 ? SNP_READ_ONCE : SNP_READ_UNIQUE, target, at - 2 + pass % 3);
+      tick(40);
+      auto_credits(14, 14);
+      wait_snoop(h);
+      if (blocked >= 0) wait_request(blocked);
+      wait_quiet();
+    end
+
+    // FILLs behind a train of snoops held by one credit. Each FILL follows a
+    // snoop to its bank and waits for it. A few snoops between rounds move the
+    // train to other slots of the snoop table.
+    for (int round = 0; round < 3; round++) begin
+      int    train [$];
+      int    fills [$];
+      line_t held;
+      while (credit_due.size() > 0) tick();
+      drain_credits(WB_CREDITS - 1);
+      held = last_written_back;
+      train.push_back(push_snoop(SNP_READ_ONCE, held, 0));
+      for (int k = 0; k < 12; k++) begin
+        int bank = k % NUM_BANKS;
+        if (k > 0) train.push_back(push_snoop(SNP_READ_ONCE, random_line(bank, 30 + k), 0));
+        while (snoops[train[train.size() - 1]].phase == PH_WAITING) tick();
+        request(k % 2, OP_FILL, ST_E, random_line(bank, 50 + k + 12 * round), RSP_FILLED, h);
+        fills.push_back(h);
+        tick(2);
+      end
+      tick(60);
+      credit_release++;
+      foreach (train[i]) wait_snoop(train[i]);
+      foreach (fills[i]) wait_fill(fills[i]);
+      auto_credits(14, 14);
+      for (int i = 0; i < 4 + round; i++) do_snoop(SNP_READ_ONCE, random_line(0, 20), 8'h00, h);
+      wait_quiet();
+    end
+  endtask
+
+  // Every way of set 0 dirty in every bank, half of them O, walked with no
+  // credit held, so that the victims fill the queue entries in way order
+  // behind a full writeback buffer. Each victim is snooped from the queue,
+  // and one of them is taken by a READ_UNIQUE. Its entry then goes to a victim
+  // of set 1 while the older entries still wait.
+  task automatic walk_full_sets(int round);
+    line_t full [NUM_BANKS][NUM_WAYS];
+    line_t lines [$];
+    int    snooped [$];
+    int    h;
+    int    taken_way = round == 0 ? 6 : 2;
+    build_factory();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        full[b][w] = random_line(b, 0);
+        lines.push_back(full[b][w]);
+      end
+      lines.push_back(random_line(b, 1));
+      lines.push_back(random_line(b, 1));
+    end
+    fill_lines(lines, ST_M);
+    wait_quiet();
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = round; w < NUM_WAYS; w += 2) do_request(w % 2, OP_UPDATE, ST_O, full[b][w], RSP_UPDATED, h);
+
+    while (credit_due.size() > 0) tick();
+    drain_credits(0);
+    write_register(REG_CTRL, 32'h0000FF01);
+    wait_buffer(WB_ENTRIES, 2000);
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = 0; w < NUM_WAYS; w++) begin
+        h = push_snoop(SNP_READ_ONCE, full[b][w], 0);
+        snoops[h].expect_answer = w % 2 == round ? ANS_DT | ANS_Q : ANS_DT | ANS_Q | ANS_WU;
+        snooped.push_back(h);
+      end
+    foreach (snooped[i]) wait_snoop(snooped[i]);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      h = push_snoop(SNP_READ_UNIQUE, full[b][taken_way], 0);
+      snoops[h].expect_answer = taken_way % 2 == round ? ANS_DT | ANS_PD | ANS_Q : ANS_DT | ANS_PD | ANS_Q | ANS_WU;
+      snooped.push_back(h);
+    end
+    foreach (snooped[i]) wait_snoop(snooped[i]);
+    tick(100);
+    auto_credits(14, 14);
+    wait_complete(32);
   endtask
 
   task automatic test_races();
@@ -1542,6 +1668,11 @@ module l2f_tb;
     end
     auto_credits(14, 14);
     wait_complete(32);
+
+    // Fully dirty sets walked behind a full writeback buffer
+    flush(8'hFF, 32);
+    walk_full_sets(0);
+    walk_full_sets(1);
   endtask
 
   task automatic test_ecc();
@@ -1581,6 +1712,29 @@ module l2f_tb;
       foreach (owed[i]) wait_request(owed[i]);
     end
     wait_quiet();
+
+    // Injection into a bank whose request queue a burst of snoops keeps full
+    for (int target = 0; target < NUM_BANKS; target++) begin
+      int    burst [$];
+      int    lookups [$];
+      line_t present = random_line(target, 90);
+      do_request(0, OP_FILL, ST_E, present, RSP_FILLED, h);
+      for (int i = 0; i < 24; i++) burst.push_back(push_snoop(SNP_READ_ONCE, present, 0));
+      tick(2);
+      for (int i = 0; i < 4; i++) begin
+        request(1, OP_LOOKUP, ST_I, random_line(target, 91 + i), RSP_MISS, h);
+        lookups.push_back(h);
+      end
+      tick(2 + target % 4);
+      write_register(REG_INJECT, inject_value(target, 0, 5, 0));
+      foreach (burst[i]) wait_snoop(burst[i]);
+      foreach (lookups[i]) wait_request(lookups[i]);
+      tick(10);
+      line = random_line(target, 95);
+      do_request(0, OP_FILL, ST_S, line, RSP_FILLED, h);
+      do_request(0, OP_LOOKUP, ST_I, line, RSP_HIT, h);
+      if (!reqs[h].response[7]) mismatch($sformatf("injection into bank %0d lost behind a burst of snoops", target));
+    end
 
     // Single error in a tag bit: found, corrected and reported
     write_register(REG_INJECT, inject_value(2, 0, 5, 0));
@@ -1733,6 +1887,21 @@ module l2f_tb;
       mismatch("a transfer in the first cycle of reset was not taken, or was answered");
     check_idle_status();
     pool.delete();
+
+    // The round-robin pointer starts at way 0 after a reset, so in every bank
+    // the first FILL into a full set displaces way 0 and the next one way 1
+    lines.delete();
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = 0; w < NUM_WAYS; w++) lines.push_back(random_line(b, 222));
+    fill_lines(lines, ST_S);
+    wait_quiet();
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int w = 0; w < 2; w++) begin
+        do_request(b % 2, OP_FILL, ST_E, random_line(b, 222), RSP_FILLED, h);
+        if (reqs[h].response[5:3] != 3'(w))
+          mismatch($sformatf("FILL number %0d into a full set of bank %0d after reset displaced way %0d", w + 1, b,
+                             reqs[h].response[5:3]));
+      end
   endtask
 
   task automatic check_idle_status();
@@ -1862,6 +2031,7 @@ module l2f_tb;
     snoop_on_writeback = -1;
     snoop_on_writeback_delay = 0;
     record_writebacks = 1'b0;
+    check_walk_order = 1'b0;
     measure_credit = 1'b0;
     credit_measure_from = -1;
     credit_latency_max = 0;
