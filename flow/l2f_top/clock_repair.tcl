@@ -262,9 +262,45 @@ detailed_placement
 utl::info FLW 975 "$added input ports buffered."
 estimate_parasitics -placement
 
+# Hold repair stalls on a few scan-in endpoints that it will not buffer, and
+# then adds a useless buffer every iteration until it reaches its buffer cap,
+# so the cap is set near what the tree needs (about 200 buffers). What is
+# left gets a buffer in front of the pin, one a round.
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 2
 detailed_placement
+estimate_parasitics -placement
+
+proc hold_endpoints {margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+    lappend pins [$path pin]
+  }
+  return $pins
+}
+
+set delay_cell [$db findMaster BUFx2_ASAP7_75t_L]
+for {set round 1} {$round <= 4} {incr round} {
+  set pins [hold_endpoints $::env(HOLD_SLACK_MARGIN)]
+  if {![llength $pins]} break
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set old_net [$iterm getNet]
+    set name hold_pin_${round}_[llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block $delay_cell $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] connect $old_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 976 "Hold round $round: a buffer in front of [llength $pins] pins."
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
