@@ -264,10 +264,13 @@ estimate_parasitics -placement
 
 # Hold repair stalls on a few scan-in endpoints that it will not buffer, and
 # then adds a useless buffer every iteration until it reaches its buffer cap,
-# so the cap is set near what the tree needs (about 200 buffers). What is
-# left gets a buffer in front of the pin, one a round.
+# so the cap is set a little above what the tree needs (about 200 buffers)
+# and reaching it is not an error. What is left gets a buffer in front of the
+# pin, one a round.
 repair_design_helper
-repair_timing_helper -max_buffer_percent 2
+if {[catch {repair_timing_helper -max_buffer_percent 2} message]} {
+  utl::warn FLW 977 "Hold repair stopped at its buffer cap: $message"
+}
 detailed_placement
 estimate_parasitics -placement
 
