@@ -167,6 +167,7 @@ module l2f_tb;
   int     answer_error;
   int     answer_tags;
   int     writeback_count;
+  int     sends_since_reset;     // the sent list takes each send in the next of its WB_CREDITS places
 
   // FIGURES
   bit     record_writebacks;
@@ -401,6 +402,7 @@ module l2f_tb;
     if (credits_held <= 0) mismatch($sformatf("writeback of %h with no credit held", line));
     credits_held--;
     writeback_count++;
+    sends_since_reset++;
     writebacks_of[line] = (writebacks_of.exists(line) ? writebacks_of[line] : 0) + 1;
     if (tracing && line == traced) $display("trace %0d: writeback way %0d entry %0d", cycle, way, packet[40:37]);
     last_writeback_of[line] = cycle;
@@ -503,6 +505,7 @@ module l2f_tb;
     credit_release = 0;
     credits_held = WB_CREDITS;
     credit_measure_from = -1;
+    sends_since_reset = 0;
   endfunction
 
   // Ports open only once an initialisation sweep of 256 sets can have ended
@@ -1432,19 +1435,24 @@ module l2f_tb;
       wait_complete(32);
     end
 
-    // The snoop compared in the cycle that a credit sends its line, with the
-    // send at every place of the sent list. Every credit is back before each
-    // drain, so a pass sends nine lines and moves the target one place on.
+    // A snoop around the cycle that a credit sends its line, with the send at
+    // every place of the sent list. Factory FILLs with their credits returned
+    // move the place on before the drain.
     for (int pass = 0; pass < 3 * WB_CREDITS; pass++) begin
       longint at;
+      int     place = pass % WB_CREDITS;
       redirty_target(5, 60, target);
       while (credit_due.size() > 0) tick();
+      while ((sends_since_reset + credits_held) % WB_CREDITS != place) begin
+        do_request(0, OP_FILL, ST_M, random_line(FACTORY_BANK, FACTORY_SET), RSP_FILLED, h);
+        while (credit_due.size() > 0) tick();
+      end
       drain_credits(0);
       displace_dirty(5, 60, blocked);
       tick(12);
       at = cycle + 4;
       credit_release_at.push_back(at);
-      h = push_snoop(pass % 2 == 0 ? SNP_READ_ONCE : SNP_READ_UNIQUE, target, at - 2 + pass % 3);
+      h = push_snoop(pass % 2 == 0 ? SNP_READ_ONCE : SNP_READ_UNIQUE, target, at - 1 + pass / WB_CREDITS);
       tick(40);
       auto_credits(14, 14);
       wait_snoop(h);
@@ -1492,6 +1500,7 @@ module l2f_tb;
     int    snooped [$];
     int    h;
     int    taken_way = round == 0 ? 6 : 2;
+    longint started;
     build_factory();
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int w = 0; w < NUM_WAYS; w++) begin
@@ -1509,6 +1518,7 @@ module l2f_tb;
     while (credit_due.size() > 0) tick();
     drain_credits(0);
     write_register(REG_CTRL, 32'h0000FF01);
+    started = cycle;
     wait_buffer(WB_ENTRIES, 2000);
     for (int b = 0; b < NUM_BANKS; b++)
       for (int w = 0; w < NUM_WAYS; w++) begin
@@ -1523,7 +1533,10 @@ module l2f_tb;
       snooped.push_back(h);
     end
     foreach (snooped[i]) wait_snoop(snooped[i]);
-    tick(100);
+
+    // The freed entry is taken again on the walker's next dirty read, at the
+    // latest early in its second pass
+    while (cycle < started + 2 * NUM_SETS + 100) tick();
     auto_credits(14, 14);
     wait_complete(32);
   endtask
@@ -2065,6 +2078,7 @@ module l2f_tb;
     answer_error = 0;
     answer_tags = 0;
     writeback_count = 0;
+    sends_since_reset = 0;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
