@@ -1489,31 +1489,39 @@ module l2f_tb;
     end
   endtask
 
-  // Every way of set 0 dirty in every bank, half of them O, walked with no
-  // credit held, so that the victims fill the queue entries in way order
-  // behind a full writeback buffer. Each victim is snooped from the queue,
-  // and one of them is taken by a READ_UNIQUE. Its entry then goes to a victim
-  // of set 1 while the older entries still wait.
+  // Set 0 of every bank full, half of its dirty lines O, walked with no credit
+  // held. The victims fill the queue entries in way order behind a full
+  // writeback buffer, from way 0 or, in the last round, after three clean
+  // ways. Each victim is snooped from the queue, and one is taken by a
+  // READ_UNIQUE. Its entry then goes to a victim of a later set while the
+  // older entries still wait.
   task automatic walk_full_sets(int round);
-    line_t full [NUM_BANKS][NUM_WAYS];
-    line_t lines [$];
-    int    snooped [$];
-    int    h;
-    int    taken_way = round == 0 ? 6 : 2;
+    line_t  full [NUM_BANKS][NUM_WAYS];
+    line_t  lines [$];
+    int     snooped [$];
+    int     h;
+    int     clean_ways = round == 2 ? 3 : 0;
+    int     taken_way = round == 0 ? 6 : round == 1 ? 2 : 7;
     longint started;
     build_factory();
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int w = 0; w < NUM_WAYS; w++) begin
+    for (int w = 0; w < NUM_WAYS; w++) begin
+      lines.delete();
+      for (int b = 0; b < NUM_BANKS; b++) begin
         full[b][w] = random_line(b, 0);
         lines.push_back(full[b][w]);
       end
+      fill_lines(lines, w < clean_ways ? ST_S : ST_M);
+    end
+    lines.delete();
+    for (int b = 0; b < NUM_BANKS; b++) begin
       lines.push_back(random_line(b, 1));
       lines.push_back(random_line(b, 1));
     end
     fill_lines(lines, ST_M);
     wait_quiet();
     for (int b = 0; b < NUM_BANKS; b++)
-      for (int w = round; w < NUM_WAYS; w += 2) do_request(w % 2, OP_UPDATE, ST_O, full[b][w], RSP_UPDATED, h);
+      for (int w = clean_ways; w < NUM_WAYS; w++)
+        if (w % 2 == round % 2) do_request(w % 2, OP_UPDATE, ST_O, full[b][w], RSP_UPDATED, h);
 
     while (credit_due.size() > 0) tick();
     drain_credits(0);
@@ -1521,15 +1529,15 @@ module l2f_tb;
     started = cycle;
     wait_buffer(WB_ENTRIES, 2000);
     for (int b = 0; b < NUM_BANKS; b++)
-      for (int w = 0; w < NUM_WAYS; w++) begin
+      for (int w = clean_ways; w < NUM_WAYS; w++) begin
         h = push_snoop(SNP_READ_ONCE, full[b][w], 0);
-        snoops[h].expect_answer = w % 2 == round ? ANS_DT | ANS_Q : ANS_DT | ANS_Q | ANS_WU;
+        snoops[h].expect_answer = w % 2 == round % 2 ? ANS_DT | ANS_Q : ANS_DT | ANS_Q | ANS_WU;
         snooped.push_back(h);
       end
     foreach (snooped[i]) wait_snoop(snooped[i]);
     for (int b = 0; b < NUM_BANKS; b++) begin
       h = push_snoop(SNP_READ_UNIQUE, full[b][taken_way], 0);
-      snoops[h].expect_answer = taken_way % 2 == round ? ANS_DT | ANS_PD | ANS_Q : ANS_DT | ANS_PD | ANS_Q | ANS_WU;
+      snoops[h].expect_answer = taken_way % 2 == round % 2 ? ANS_DT | ANS_PD | ANS_Q : ANS_DT | ANS_PD | ANS_Q | ANS_WU;
       snooped.push_back(h);
     end
     foreach (snooped[i]) wait_snoop(snooped[i]);
@@ -1684,8 +1692,7 @@ module l2f_tb;
 
     // Fully dirty sets walked behind a full writeback buffer
     flush(8'hFF, 32);
-    walk_full_sets(0);
-    walk_full_sets(1);
+    for (int round = 0; round < 3; round++) walk_full_sets(round);
   endtask
 
   task automatic test_ecc();
