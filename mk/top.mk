@@ -102,11 +102,17 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 # extracted from it: repair, route again where cells changed, fill, and the
 # finish steps. It writes the eco variant beside the base one, and a sign-off
 # run takes it with -D top_variant=eco.
+# TOP_ECO_EXTRACT=1 takes one extraction of its own instead, so that the round
+# need not wait for sign-off.
 TOP_ECO_SIGNOFF ?= build/signoff/l2f_top
+TOP_ECO_SPEF = $(TOP_RESULTS)/6_final_eco_input.spef
+TOP_ECO_PARASITICS = $(if $(TOP_ECO_EXTRACT),WC $(abspath $(TOP_ECO_SPEF)) BC $(abspath $(TOP_ECO_SPEF)),\
+	WC $(abspath $(TOP_ECO_SIGNOFF))/parasitics/SS.spef BC $(abspath $(TOP_ECO_SIGNOFF))/parasitics/FF.spef)
 top-eco:
+	$(if $(TOP_ECO_EXTRACT),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  EXTRACT_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) EXTRACT_SPEF=$(abspath $(TOP_ECO_SPEF)))
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2f_top/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) \
-	  ECO_PARASITICS='WC $(abspath $(TOP_ECO_SIGNOFF))/parasitics/SS.spef BC $(abspath $(TOP_ECO_SIGNOFF))/parasitics/FF.spef'
+	  RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_PARASITICS='$(TOP_ECO_PARASITICS)'
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	  do-6_report do-gds
 

@@ -41,11 +41,19 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only new and resized cells may move. Every other cell is locked around
-# legalisation, so that the routing around it stays.
+# The bank views give their input pins no slew limit, so a 350 um wire from
+# the west edge reached u_bank3/scan_in at 679 ps of slew without a repeater.
+# The round limits slew on every pin. Hold is taken to 5 ps, since the tree
+# stage left every endpoint with at least 17 ps. Only new and resized cells
+# may move. Every other cell is locked around legalisation, so that the
+# routing around it stays.
+set_max_transition 320 [current_design]
+set ::env(HOLD_SLACK_MARGIN) 5
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper
+if {[catch {repair_timing_helper -max_buffer_percent 1} message]} {
+  utl::warn FLW 978 "ECO timing repair stopped at its buffer cap: $message"
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
