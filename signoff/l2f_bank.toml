@@ -171,3 +171,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chain is stitched after global placement; the RTL ties scan_out low"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "l2f_tag_pipe"
+text = ["CLASS_BAD_REQUEST: begin"]
+reason = "no bank receives a malformed request: the request distribution answers BAD_REQUEST itself and passes a bank only LOOKUP, FILL with S, E or M, UPDATE with a used state, and INJECT (Mikeno-L2F interface, 'Request packet' and 'Bank partition ports'), so the pipeline's own bad-request class is never taken"

@@ -62,3 +62,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in[8]", "scan_in[9]", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped to scan flops after the floorplan and stitched after global placement: chains 8 and 9 through the top's flops, and each bank chain ends in two top flops beside its scan_out port"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "l2f_tag_pipe"
+text = ["CLASS_BAD_REQUEST: begin"]
+reason = "no bank receives a malformed request: the request distribution answers BAD_REQUEST itself and passes a bank only LOOKUP, FILL with S, E or M, UPDATE with a used state, and INJECT (Mikeno-L2F interface, 'Request packet' and 'Bank partition ports'), so the pipeline's own bad-request class is never taken"

@@ -1690,6 +1690,28 @@ module l2f_tb;
     auto_credits(14, 14);
     wait_complete(32);
 
+    // Snoops timed around the cycle that each victim of the walk enters the
+    // writeback buffer, about nine cycles after the walker reads its set
+    flush(8'hFF, 32);
+    lines.delete();
+    for (int group = 0; group < NUM_SETS / 16; group++)
+      for (int b = 0; b < NUM_BANKS; b++) lines.push_back(random_line(b, 16 * group + b));
+    fill_lines(lines, ST_M);
+    wait_quiet();
+    begin
+      int     start;
+      longint at [$];
+      config_request(OP_CFG_WRITE, REG_CTRL, 32'h0000FF01, RSP_CFG_OK, start);
+      while (reqs[start].phase == PH_WAITING) tick();
+      foreach (lines[i]) at.push_back(reqs[start].t_accept + 2 * set_of(lines[i]) + (i + i / NUM_BANKS) % 17);
+      for (longint t = reqs[start].t_accept; t < reqs[start].t_accept + 2 * NUM_SETS + 20; t++) begin
+        while (cycle < t) tick();
+        foreach (lines[i])
+          if (at[i] == t) void'(push_snoop(SNP_READ_ONCE, lines[i], 0));
+      end
+      wait_complete(32);
+    end
+
     // Fully dirty sets walked behind a full writeback buffer
     flush(8'hFF, 32);
     for (int round = 0; round < 3; round++) walk_full_sets(round);
@@ -1839,6 +1861,16 @@ module l2f_tb;
       mismatch($sformatf("STATUS %h read just ahead of its clear", reqs[h].response[31:0]));
     read_register(REG_STATUS, value);
     if (value[1] || value[2] || value[15:8] != 0) mismatch($sformatf("STATUS %h after the error was cleared", value));
+
+    // More double-bit errors than the count holds, one set each, in one walk
+    for (int i = 0; i < 264; i++) begin
+      write_register(REG_INJECT, inject_value(i % NUM_BANKS, 1, 3, 4));
+      do_request(0, OP_FILL, ST_S, random_line(i % NUM_BANKS, 100 + i / NUM_BANKS), RSP_FILLED, h);
+    end
+    flush(8'hFF, 64);
+    read_register(REG_STATUS, value);
+    if (value[15:8] != 8'd255) mismatch($sformatf("STATUS %h after a walk over 264 double-bit errors", value));
+    write_register(REG_STATUS, 32'h00000004);
   endtask
 
   function automatic logic [31:0] inject_value(int bank, bit double_flip, int first, int second);
