@@ -1,22 +1,31 @@
 # CI CHECKS
-CI_WORK = build/ci
+CI_WORK ?= build/ci
+# The function checks run as two lists, one per level, beside the flow list, so each sign-off run
+# takes three cores
+CI_JOBS ?= 3
 CI_BANK_GPL = $(BANK_RESULTS)/3_3_place_gp.odb
 CI_TOP_SYNTH = $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: test ci-lock ci-function-bank ci-function-top ci-bank-gpl ci-bank-early ci-floorplan \
-  ci-bank-views ci-top-synth ci-top-early
+.PHONY: test ci-lock ci-function-bank ci-function-top ci-mutants-bank ci-mutants-top ci-bank-gpl ci-bank-early \
+  ci-floorplan ci-bank-views ci-top-synth ci-top-early
 
 test:
-	tools/run_checks.sh $(CI_WORK) tests/ci/function.txt tests/ci/flow.txt
+	tools/run_checks.sh $(CI_WORK) tests/ci/function_bank.txt tests/ci/function_top.txt tests/ci/flow.txt
 
 ci-lock:
 	signoff lock
 
 ci-function-bank:
-	signoff run signoff/l2f_bank.toml --only lock,design,bench --out $(CI_WORK)/bank_function
+	signoff run signoff/l2f_bank.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_WORK)/bank_function
 
 ci-function-top:
-	signoff run signoff/l2f_top.toml --only lock,design,bench --out $(CI_WORK)/top_function
+	signoff run signoff/l2f_top.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_WORK)/top_function
+
+ci-mutants-bank:
+	signoff run signoff/l2f_bank.toml --only mutants -j $(CI_JOBS) --out $(CI_WORK)/bank_mutants
+
+ci-mutants-top:
+	signoff run signoff/l2f_top.toml --only mutants -j $(CI_JOBS) --out $(CI_WORK)/top_mutants
 
 # The bank is the main partition: CI takes it through global placement.
 ci-bank-gpl:
