@@ -167,7 +167,7 @@ module l2f_tb;
   int     answer_error;
   int     answer_tags;
   int     writeback_count;
-  int     sends_since_reset;     // the sent list takes each send in the next of its WB_CREDITS places
+  int     sends_since_reset;     // place of the next send in the sent list
 
   // FIGURES
   bit     record_writebacks;
@@ -1215,9 +1215,8 @@ module l2f_tb;
     read_register(REG_LEVELS, value);
     if (value[15:12] != 4'hF) mismatch($sformatf("LEVELS banks done %h after a flush of banks 0 to 3", value[19:12]));
 
-    // The first pass reads the sets in order. With one dirty line in every
-    // sixteen sets of each bank there are credits to spare, so each bank's
-    // writebacks leave in set order.
+    // Walk order. One dirty line in sixteen sets leaves credits to spare, so
+    // each bank's writebacks follow its first pass in set order.
     lines.delete();
     for (int group = 0; group < NUM_SETS / 16; group++)
       for (int b = 0; b < NUM_BANKS; b++) lines.push_back(random_line(b, 16 * group + (3 * group + 5 * b) % 16));
@@ -1435,9 +1434,8 @@ module l2f_tb;
       wait_complete(32);
     end
 
-    // A snoop around the cycle that a credit sends its line, with the send at
-    // every place of the sent list. Factory FILLs with their credits returned
-    // move the place on before the drain.
+    // Snoop and send of its line in one cycle, at every place of the sent list.
+    // Factory FILLs with their credits returned move the place on.
     for (int pass = 0; pass < 3 * WB_CREDITS; pass++) begin
       longint at;
       int     place = pass % WB_CREDITS;
@@ -1460,9 +1458,8 @@ module l2f_tb;
       wait_quiet();
     end
 
-    // FILLs behind a train of snoops held by one credit. Each FILL follows a
-    // snoop to its bank and waits for it. A few snoops between rounds move the
-    // train to other slots of the snoop table.
+    // FILLs behind a train of snoops held by one credit, over every slot of
+    // the snoop table
     for (int round = 0; round < 3; round++) begin
       int    train [$];
       int    fills [$];
@@ -1489,12 +1486,9 @@ module l2f_tb;
     end
   endtask
 
-  // Set 0 of every bank full, half of its dirty lines O, walked with no credit
-  // held. The victims fill the queue entries in way order behind a full
-  // writeback buffer, from way 0 or, in the last round, after three clean
-  // ways. Each victim is snooped from the queue, and one is taken by a
-  // READ_UNIQUE. Its entry then goes to a victim of a later set while the
-  // older entries still wait.
+  // Set 0 of every bank walked with no credit held, so that its victims stay
+  // in queue entries that follow their ways. One victim is then taken by a
+  // READ_UNIQUE, and its entry goes to a younger victim ahead of older ones.
   task automatic walk_full_sets(int round);
     line_t  full [NUM_BANKS][NUM_WAYS];
     line_t  lines [$];
@@ -1940,8 +1934,7 @@ module l2f_tb;
     check_idle_status();
     pool.delete();
 
-    // The round-robin pointer starts at way 0 after a reset, so in every bank
-    // the first FILL into a full set displaces way 0 and the next one way 1
+    // Round-robin victim pointer from reset
     lines.delete();
     for (int b = 0; b < NUM_BANKS; b++)
       for (int w = 0; w < NUM_WAYS; w++) lines.push_back(random_line(b, 222));
