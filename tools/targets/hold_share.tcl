@@ -5,7 +5,8 @@ proc result {ok text} {
     if {!$ok} { incr failures }
 }
 
-# Hold repair names each buffer it adds hold<N>, and its log gives the count of every round.
+# Hold repair names each buffer it adds hold<N>, and its log gives the count of every round. The top's own
+# rounds after the tree name theirs hold_pin_<round>_<N>.
 proc logged_hold_buffers {folder} {
     set inserted 0
     set rounds 0
@@ -13,6 +14,9 @@ proc logged_hold_buffers {folder} {
         set channel [open $log]
         foreach line [split [read $channel] \n] {
             if {[regexp {RSZ-0032\] Inserted (\d+) hold buffers\.} $line -> count]} {
+                incr inserted $count
+                incr rounds
+            } elseif {[regexp {FLW-0976\] Hold round \d+: a buffer in front of (\d+) pins\.} $line -> count]} {
                 incr inserted $count
                 incr rounds
             } elseif {[regexp {RSZ-0033\] No hold violations found\.} $line]} {
@@ -60,7 +64,7 @@ foreach {level copies odb logs} [list \
         if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         set cell_area [expr {$cell_area + $area}]
-        if {[regexp {^hold\d+$} [lindex [split [$inst getName] /] end]]} {
+        if {[regexp {^hold(\d+|_pin_\d+_\d+)$} [lindex [split [$inst getName] /] end]]} {
             if {[regexp {^(BUF|HB)} [$master getName]]} {
                 set hold_area [expr {$hold_area + $area}]
                 incr hold_count
