@@ -2,7 +2,7 @@ Top route 3: frozen RTL, bank views with wires, fed grid
 ========================================================
 
 This run took the top from synthesis to GDS on the frozen RTL (commit
-cf83033, 24,191 cells of its own at synthesis) against the views of the
+cf83033, 24,183 cells of its own at synthesis) against the views of the
 routed bank (``l2f_bank_route_2``), written again with their wires. It carried
 every fix that the record of route 2 listed: the grid with its middle-line
 pairs and feed pins, slew repair with 30% margin, and hold to 20 ps after the
@@ -64,6 +64,21 @@ Sign-off
    PASS  ir           2 of 2 items passed, 1840 s
    FAIL  rtl          6 of 7 items passed, 1995 s
            fail random: 34 differences from the RTL in 64 random runs of 20000 cycles: req0_rsp_data[30] in cycle 0, ...
+
+The run ended after 81 minutes on 6 cores:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3645 s
+   FAIL  drc          3 of 4 items passed, 4829 s
+           fail rule/M4.S.2: 8 of 'Min. horizontal spacing between M4 : 40nm' at (199.44, 224.89) in l2f_top, (199.41, 224.89) in l2f_top, (199.44, 227.19) in l2f_top and 5 more; stock blocks have none
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL l2f_top (not signed off): 26 passed; failed: rtl, drc, slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+The DRC markers lie in one spot over ``u_bank5`` near the north edge, and
+have not been traced to the bank's or the top's shapes. The deck ran on 226
+of the die's 1128 windows. The record check needs a run made with
+``--record``.
 
 The grid met its share of the drop, 1.14% on ``VDD`` and 1.16% on ``VSS``
 against 2.0%, from 4.2% in route 2. Slew, structure and crossings pass.

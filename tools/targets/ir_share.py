@@ -43,7 +43,9 @@ def level_drop(level, run):
     if check is None:
         result(False, f"{level}: the run in {run} did not run ir")
         return None
-    figures = check.get("figures", {})
+    # A check's figure is a table with its value, the run's figure a bare number.
+    figures = {name: entry.get("value") if isinstance(entry, dict) else entry
+               for name, entry in check.get("figures", {}).items()}
     drop = figures.get("ir_drop_pct", data.get("figures", {}).get("ir_drop_pct"))
     if not isinstance(drop, (int, float)):
         result(False, f"{level}: ir in {run} gives no ir_drop_pct (check status {check.get('status')})")

@@ -9,58 +9,52 @@ the L2 data banks through a credit-based writeback port and invalidates every
 line, while the interconnect keeps snooping. The block is built in ASAP7 at
 one clock of 941 ps (1.0625 GHz).
 
-![Top level after placement](runs/l2f_top_place.png)
+![Routed top level](runs/l2f_top_final.png)
 
-The picture shows the top after placement (run `l2f_top_place_7`): the eight
-banks as hard blocks, south row R0 and north row MX, with the top's logic in
-the spine between them.
+The picture shows the routed top (run `l2f_top_route_3`): the eight banks as
+hard blocks, south row R0 and north row MX, with the top's logic in the spine
+between them.
 
-**Status: not signed off.** Both levels are placed at full size. The bank is
-routed to GDS on the RTL of commit 888230e, and its second full sign-off run
-(`l2f_bank_route_2`) passes every layout and timing check. The top
-has its clock tree but is not routed, and the bench has open failures (see
-below and `signoff/pending`).
+**Status: not signed off.** RTL freeze is declared at commit cf83033. The
+bank passes its full sign-off run (`SIGNOFF PASS l2f_bank`, run
+`l2f_bank_route_2`). The top is routed to GDS on the frozen RTL and the
+routed bank's views (`l2f_top_route_3`), and its sign-off misses are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run that made it. Rows marked estimate come from
-databases before routing, with parasitics estimated from placement.
+Each figure names the run that made it. Sign-off figures are the `signoff`
+command's, with extracted parasitics. Paths through the SRAMs rest on its
+typical-only model, with a 10% derate, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 941 ps at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | bank placed setup WNS +2.7 ps, TNS 0 | `l2f_bank_place_3` |
-| | | bank placed on the RTL of commit 888230e: WNS +5.4 ps, register paths at least +92 ps (separate build, no run record yet) | `make bank-place BANK_WORK=build/rtl_timing/bank_place2` |
-| | | top placed setup WNS +0.5 ps, TNS 0 | `l2f_top_place_7` |
-| | | top after the clock tree: setup WNS +1.4 ps, hold met | `l2f_top_cts_1` |
-| | | bank routed, sign-off: setup WNS +20.0 ps at SS, hold +5.2 ps at FF, TNS 0; global route without overflow, DRC clean | `l2f_bank_route_2` |
-| | | flat, both levels after their trees: func SS setup -141.1 ps (scan_in into a bank's first scan flop, through a hold buffer), all else met (estimate) | `make flat-timing-estimate TARGETS_ESTIMATE_FROM=4_cts` |
-| port budgets | requests 376 ps, writebacks 424 ps, snoops 471 ps | in the SDC from the mean clock arrival; `signoff --early` passes `sdc` at both levels | CI |
-| clock insertion | at most 595 ps | 548.8 ps at SS, longest at a `u_bank3` SRAM (estimate) | `make clock-report-estimate TARGETS_ESTIMATE_FROM=4_cts` |
-| clock skew | at most 100 ps | 55.3 ps at SS (estimate) | same |
-| hold buffers | under 10% of cell area | 4.21% of the whole block (estimate) | `make target-hold` on the tree databases |
-| SLVT cells | at most 25% | 19.9% of the whole block after the trees; the placed bank alone read 26.0% | `make target-slvt` |
-| partition utilisation | 53% | 52.5% (bank outline 107.136 x 92.88 um) | `l2f_bank_place_3` |
-| channels between partitions | at most 12 um | 9.936 um | `make target-floorplan` on `l2f_top_place_7` |
-| bank clock | inside the 595 ps block insertion | 169.7 to 217.3 ps at SS, SRAM pins 209.1 to 220.4 ps, skew 41.6 ps | `l2f_bank_route_2` |
-| static IR drop | 3% (top 2.0%, bank 1.0%) | bank 0.33% (2.06 mV); top not run | `l2f_bank_route_2` |
-| cells, bank | about 20,000 | 15,108 at synthesis, with 2,627 flops and 4 SRAMs | CI synthesis at commit 40b8851 |
-| cells, top's own | about 14,000 | 23,719 at synthesis | same |
+| clock, bank | 941 ps at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | setup WNS +20.0 ps at SS, hold +5.2 ps at FF, TNS 0 | `l2f_bank_route_2` |
+| clock, top | same | setup WNS -27.4 ps at SS (22 endpoints, the writeback buffer's pick at the credit), hold -4.9 ps at FF on one request input | `l2f_top_route_3` |
+| flat timing, both levels | same, with each level's extracted parasitics | `func` setup -73.6 ps at SS on 67 endpoints (top to bank request inputs behind a slow wire, and `scan_in[3]` into `u_bank3`), hold -5.3 ps at FF on three input ports; `shift` setup met, hold -5.4 ps at FF on the same ports | `make targets` on `l2f_bank_route_2` and `l2f_top_route_3` |
+| port budgets | requests 376 ps, writebacks 424 ps, snoops 471 ps | in the SDC from the mean clock arrival; `sdc`, `constrained` and port skew pass at both levels | `l2f_bank_route_2`, `l2f_top_route_3` |
+| clock insertion | at most 595 ps | 462.5 ps at SS (an SRAM of `u_bank7`), 293.2 ps at FF | `make clock-report` |
+| clock skew | at most 100 ps | 65.1 ps at SS, 39.5 ps at FF, over 24,557 flop and SRAM clock pins | same |
+| hold buffers | under 10% of cell area | 4.68% of the whole block (top 5.53%, bank 4.52%) | `make target-hold` |
+| SLVT cells | at most 25% | 0.1% (111 of 156,672 cells) | `make target-slvt` |
+| partition utilisation | 53% | 52.6% at placement (bank outline 107.136 x 92.88 um) | `l2f_bank_route_2`, `make target-floorplan` |
+| channels between partitions | at most 12 um | 9.936 um | `make target-floorplan` |
+| static IR drop | 3% per rail (top 2.0%, bank 1.0%) | bank 0.33%; top 1.14% `VDD`, 1.16% `VSS`, fed at its supply pins; 1.487% for the whole block | `l2f_bank_route_2`, `l2f_top_route_3`, `make target-ir` |
+| cells, bank | about 20,000 | 15,396 at synthesis, with 2,627 flops and 4 SRAMs | `l2f_bank_route_2` |
+| cells, top's own | about 14,000 | 24,183 at synthesis | `l2f_top_route_3` |
 | SRAMs | 32 | 32 | |
 | flush throughput | 2.0 cycles per line | 2.000 (also 2.000 at `VQ_DEPTH` 4 and 12) | bench `test=workload`, `make bench-depths` |
 | clean sweep | at most 544 cycles | 526 | bench `test=clean_sweep` |
 | snoop latency, farthest bank | at most 9 cycles | 8 | bench `test=snoop_latency` |
 | credit to request | at most 2 cycles | 2 | bench `test=credit` |
-| sign-off, bank | SIGNOFF PASS | 23 checks passed (slack, clocks, electrical, drc, lvs, ir, equiv, rtl, structure among them); bench open, gatesim, coverage and mutants failed, all on the bench's open RTL faults | `l2f_bank_route_2` |
-| sign-off, top | SIGNOFF PASS | not run | |
+| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `l2f_bank_route_2` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (electrical, crossings, lvs, routing, ir, bench, coverage, mutants and gatesim among them); `slack`, `rtl`, `drc` (8 M4 spacing markers in one spot) and `record` fail | `l2f_top_route_3` |
 
-The bench figures come from `signoff run --only lock,design,bench` on
-clean clones at commits 0604d47 and 888230e, which gave the same four
-figures. The placement runs used RTL between commits
-8859722 and 4ba0049, as each run record says, and are to be repeated on the
-committed RTL. The sizes differ from the estimates. The top's writeback
-buffer (9,474 cells) and snoop distribution (7,786) hold most of the
-difference, in the comparators of the snoop search, the victim intake and the
-sent list. The bank comes in under its estimate at `VQ_DEPTH` 8.
+The bench figures come from the sign-off runs above and from CI on commit
+be8058d, which gave the same four. The top's own logic is above its estimate.
+Its writeback buffer (9,793 cells) and snoop distribution (7,721) hold most of
+the difference, in the comparators of the snoop search, the victim intake and
+the sent list. The bank comes in under its estimate at `VQ_DEPTH` 8.
 
 ## Layout of the repository
 
@@ -92,50 +86,64 @@ installs the Debian packages it uses.
 |---|---|
 | `make test` | the CI checks (below); the test command |
 | `make model` | the two protocol models with rumur (outside CI, about five minutes) |
-| `make bank-place`, `make top-place` | each level through placement |
+| `make bank-final`, `make top-final` | each level to GDS; `make bank-place` and the like stop earlier |
+| `make top-eco` | one ECO round on the routed top, written as the `eco` variant |
 | `make bank-abstract` | the bank's LEF and Liberty views for the top, one corner a session |
+| `make bank-signoff`, `make top-signoff` | the `signoff` command on each level |
 | `make check-floorplan` | floorplan and scan targets of the placed bank |
 | `make check-reset-x`, `make check-scan` | four-state reset check, scan shift through every chain |
-| `make targets` | the project's checks of targets that the sign-off command does not measure |
+| `make targets` | flat timing, clock report and the other targets that the sign-off command does not measure |
 | `make bench-depths` | the workload at `VQ_DEPTH` 4 and 12 |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command at each level and the checks above |
 
-`make test` runs, side by side:
+`make test` runs three lists side by side:
 
-- `signoff lock`, and `signoff run --only lock,design,bench` at both levels;
-- the four-state reset check;
-- the bank through global placement, `signoff run --early` on it, and the
-  floorplan check on it;
-- the top's synthesis against views of that bank, and `signoff run --early`
-  on the top's netlist.
+- `signoff lock`, `signoff run --only lock,design,bench,coverage` and
+  `--only mutants` on `l2f_bank`, and the four-state reset check;
+- `signoff run --only lock,design,bench,coverage` and `--only mutants` on
+  `l2f_top`;
+- the flow: the bank through global placement, `signoff run --early` on it,
+  the floorplan check on it, and the top's synthesis against views of that
+  bank with `signoff run --early` on the top's netlist.
 
-It ends with a line `N passed, N failed`.
+It ends with a line `N passed, N failed`. On this machine it took about
+24 minutes, with the top's function list the longest (over the aim of
+20 minutes).
 
 ## Open items
 
-What is not met yet stands in `signoff/pending`, a row each. No full sign-off
-run has been made, so `signoff/pending` does not exist yet.
+What is not met stands in `signoff/pending`, a row each.
 
-- The bench fails three of its nine runs on the RTL at commit 888230e
-  (`test=random` seeds 1 and 2, `test=reset`). The RTL holds a `FILLED`
-  response behind the snoops to its bank that the bank had answered when the
-  response reached the top, and the bench expects it behind every snoop in
-  flight. The rule (row P1 of the design review) must be settled between
-  the two. The reset run also trips on the reference model, which applies a
-  `STATUS` clear before checking an earlier read. The other six runs pass, and
-  each case of the design review passes.
-- Mutants and coverage are not in CI yet, because mutants need every run of
-  the bench to pass. One mutant run on an earlier bench caught 24 of 30 over
-  all modules, below the bar of 26.
-- The bank's first sign-off run failed `structure` (interface bits tied low,
-  now listed with their reason), `electrical` (slew on one 85-load net, now
-  repaired with a margin) and the function checks that follow the bench. The
-  routed bank used RTL from the working copy between commits 8859722 and
-  888230e and must be rebuilt on the committed RTL.
-- The top is not routed, and the top's full sign-off run, flat timing on
-  routed data and the hand-off views are not done, so nothing is signed off.
-- The flat estimate after the trees misses setup in `func` on `scan_in` into
-  the banks' first scan flops, which carry hold buffers for shift.
+- Top setup, -27.4 ps at SS on 22 endpoints (`l2f_top_route_3`), in the
+  writeback buffer's one-cycle pick at the credit. One ECO round
+  (`make top-eco`) repaired it to +0.1 ps on its own extraction by four Vt
+  swaps, but its routing had not finished, so it is not signed off.
+- Top hold, -4.9 ps at FF on one request input, which the flow's extraction
+  read at +1.4 ps. Flat timing reads it at -5.3 ps with two snoop inputs just
+  under 0.
+- Flat setup, -73.6 ps at SS on 67 endpoints. Top wires to the banks' request
+  inputs and to `u_bank3/scan_in` arrive with up to 679 ps of slew, because
+  the bank views set no slew limit on their pins, and the banks' input hold
+  buffers are slow at that slew. The ECO round limits slew on every pin, and
+  the next top run should do so from placement on.
+- The `rtl` check finds the top's netlist different from its RTL in the cycle
+  after power-up: `u_rsp_merge` registers response bits that only ever load
+  0 and have no reset, and synthesis made them constant. The RTL must drive
+  them as constants (a change after freeze, with this check as its reason),
+  and the top must be built again.
+- The tree stage of the top put 2,000 buffers in front of pins whose hold
+  slack was under its 20 ps margin, most of them scan hops. They pass the
+  hold-buffer target (5.53% of the top's cell area) but were more than the
+  misses needed.
+- Top DRC: 8 markers of M4 spacing in one spot over `u_bank5` by the north
+  edge, not yet traced.
+- The top's sign-off figures are not recorded in `runs/signoff.csv` yet, so
+  its `record` check fails.
+- CI runs longer than its aim of 20 minutes (see above).
+- Six mutants survive the bench, each with the reason it gives no failing
+  run: at the top the release compare of victim entry 4 and the reset of one
+  progress group; in the bank the same reset, one double-error way cleared a
+  pass, reads taken as writes in S4, and a dead entry 4 offered to the
+  buffer, which the buffer cancels itself.
 - The scan shift simulation takes about 2.5 minutes for the bank and 4.5 for
   the top on a loaded machine, over its 2-minute aim.
-- RTL freeze has not been declared.
