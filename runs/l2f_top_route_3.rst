@@ -111,9 +111,26 @@ own extraction while sign-off ran:
    [INFO FLW-0940] 310 nets to route again.
 
 Repair reached setup +0.1 ps by four Vt swaps and added 171 slew buffers and
-3 hold buffers, but its detailed route of the 310 nets ran the router's first
-pass over the whole design (4,974 markers after it). The round was still in the router's second pass when this record
-was written, so none of its figures are sign-off's.
+3 hold buffers. Its detailed route of the 310 nets ran the router's passes
+over the whole design (4,974 markers after the first, none after the fourth)
+and took 65 minutes. Sign-off on the ``eco`` variant, timing and electrical
+only (``--only parasitics,slack,electrical``):
+
+.. code-block:: text
+
+   FAIL  electrical
+           fail slew/shift/SS: 34 pins over; worst wire7630/A 0.4536 ns (at most 0.32), wire7636/A 0.437 ns (at most 0.32)
+           fail capacitance/shift/SS: 6 pins over; worst wire7702/Y 26.61 fF (at most 23.04), wire7631/Y 26.1 fF (at most 23.04)
+   FAIL  slack        29 of 32 items passed, 232 s
+           fail setup/func/SS: -0.096347 ns (at least 0), u_req_dist/head_tag[1]$_DFFE_PP_/QN to u_bank7/req_addr[23]; 60 of 7810 endpoints miss, by 2.826 ns in all
+   figures: period_ns=0.941 setup_slack_ns=-0.096347 hold_slack_ns=0.000399
+
+The round mended hold (+0.4 ps) and the credit pick, but the repeaters that
+repair put on the long wires to the bank pins came out worse once routed:
+setup fell to -96.3 ps on 60 endpoints into ``u_bank7``, and the repeaters
+themselves break slew and load. The round is not taken. The wires to the
+far banks need repeaters planned at placement, with the slew limit on every
+pin, rather than added on the routed database.
 
 Flat timing and target scripts
 ------------------------------

@@ -20,3 +20,4 @@ l2f_bank_eco_1,bank,final,24.4,0.0,9.9,,0,,,one ECO round on route 1 with sign-o
 l2f_bank_route_2,bank,final,20.0,0.0,5.2,0,0,2371,888230e,no SLVT in synthesis (12 SLVT cells after repair) and 30% slew margin; figures from sign-off; every layout and timing check passes; hold buffers 4.5% of cell area; fails only the bench's open RTL faults
 l2f_top_route_2,top,final,0.6,0.0,-7.3,,,3390,3cefb78,bank views and GDS copied at 19:25; figures from sign-off that stopped before DRC; no ECO ran; IR 4.23%; 22 slews; flat setup -136.9 ps and skew 127.4 ps from views without wires
 l2f_top_route_3,top,final,-27.4,-275.0,-4.9,0,8,3560,cf83033,frozen RTL; bank views with wires; fed grid (IR 1.14%); figures from sign-off; flat setup -73.6 ps on slow wires into bank pins; flat skew 65.1 ps; rtl check fails on constant response bits; ECO round not finished
+l2f_top_eco_1,top,final,-96.3,-2826.0,0.4,,,,cf83033,one ECO round on route 3 with its own extraction: slew limit on every pin and hold to 5 ps; figures from sign-off (timing and electrical only); repeaters on the wires to the bank pins broke slew and setup; not taken

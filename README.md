@@ -116,8 +116,10 @@ What is not met stands in `signoff/pending`, a row each.
 
 - Top setup, -27.4 ps at SS on 22 endpoints (`l2f_top_route_3`), in the
   writeback buffer's one-cycle pick at the credit. One ECO round
-  (`make top-eco`) repaired it to +0.1 ps on its own extraction by four Vt
-  swaps, but its routing had not finished, so it is not signed off.
+  (`make top-eco`) mended that path and the hold miss, but the repeaters it
+  put on the long wires to the bank pins came out worse once routed (setup
+  -96.3 ps into `u_bank7`, 34 slew misses), so it was not taken (see the run
+  record).
 - Top hold, -4.9 ps at FF on one request input, which the flow's extraction
   read at +1.4 ps. Flat timing reads it at -5.3 ps with two snoop inputs just
   under 0.
