@@ -107,7 +107,7 @@ installs the Debian packages it uses.
   bank with `signoff run --early` on the top's netlist.
 
 It ends with a line `N passed, N failed`. On this machine it took about
-24 minutes, with the top's function list the longest (over the aim of
+21 to 24 minutes, with the top's function list the longest (over the aim of
 20 minutes).
 
 ## Open items
