@@ -178,8 +178,10 @@ $(BANK_ECO_RESULTS)/6_final.gds: $(BANK_ECO_RESULTS)/6_final.odb
 # Every check in both modes. It takes a while, so it writes to a folder of its own.
 BANK_SIGNOFF_OUT ?= build/signoff/l2f_bank
 SIGNOFF_CORES ?= 8
+# SIGNOFF_FLAGS adds flags to both levels' runs (make release gives --release --record).
+SIGNOFF_FLAGS ?=
 bank-signoff: $(BANK_ECO_RESULTS)/6_final.gds
-	signoff run signoff/l2f_bank.toml --out $(BANK_SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+	signoff run signoff/l2f_bank.toml --out $(BANK_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory targets-copy-run-bank
 
 .PHONY: bank-synth bank-floorplan bank-gpl bank-place bank-cts bank-grt bank-route bank-final bank-eco

@@ -1,7 +1,7 @@
 # FULL SIGN-OFF
 # Every level from the committed sources to GDS, then the sign-off command at each level and the project's
 # own checks. It takes hours, so CI does not run it.
-.PHONY: signoff signoff-bank signoff-top signoff-own views
+.PHONY: signoff signoff-bank signoff-top signoff-own views release
 
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-bank signoff-top signoff-own
@@ -24,3 +24,10 @@ signoff-top: signoff-bank
 
 signoff-own: signoff-top
 	$(MAKE) --no-print-directory -k check-reset-x check-scan targets
+
+# RELEASE
+# The same builds from a clean checkout, with each level's sign-off made as a release run (--release
+# --record), the bank's beside the top's flow; the committed views and manifest are replaced by the
+# build's before the runs that compare them. Steps, times and verdicts in build/release. See tools/release.sh.
+release:
+	tools/release.sh

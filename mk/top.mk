@@ -14,7 +14,7 @@ TOP_BANK_VIEWS = $(TOP_VIEWS)/l2f_bank.lef $(foreach corner,SS TT FF,$(TOP_VIEWS
 TOP_EARLY_VIEWS ?= $(TOP_VIEWS)
 TOP_EARLY_BANK_VIEWS = $(TOP_EARLY_VIEWS)/l2f_bank.lef $(foreach corner,SS TT FF,$(TOP_EARLY_VIEWS)/l2f_bank_$(corner).lib)
 TOP_BANK_GDS ?= build/l2f_bank/results/asap7/l2f_bank/eco/6_final.gds
-TOP_CORES ?= 6
+TOP_CORES ?= 12
 
 # The platform overwrites DONT_USE_CELLS, so it must come from the command line.
 # DFFHQx4 has no scan twin. SLVT is kept out of synthesis and left to placed
@@ -157,12 +157,20 @@ TOP_SIGNOFF_VARS = -D top_variant=$(TOP_VARIANT) -D bank_views=$(TOP_VIEWS) -D b
 	-D bank_report=$(TOP_BANK_REPORT)
 
 $(TOP_SIGNOFF_OUT)/report.json: $(TOP_STAMPS)/signoff.sum
-	signoff run signoff/l2f_top.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_VARS) 2>&1 \
+	signoff run signoff/l2f_top.toml --out $(TOP_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_VARS) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(TOP_WORK)/signoff.log | tail -40
 	test -f $@
 	$(MAKE) --no-print-directory targets-copy-run-top
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-final top-signoff top-early
+# The top's power and ir checks alone, their report copied where the IR-split fault and target read it
+# (build/targets/runs). make release runs it before the top's release run, whose faults check needs the
+# top's report while that run's own folder is still empty.
+TOP_IR_OUT = build/release/ir_top
+top-ir-copy:
+	signoff run signoff/l2f_top.toml --only power,ir --out $(TOP_IR_OUT) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_VARS)
+	$(MAKE) --no-print-directory targets-copy-run-top TARGETS_TOP_RUN=$(TOP_IR_OUT)
+
+.PHONY: top-ir-copy top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-final top-signoff top-early
 .PHONY: top-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb

@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# The release run (make release): both levels from the committed sources to GDS, their hand-off views, and
+# each level's sign-off as a release run (signoff run --release --record), then the project's own checks.
+#
+# Order: the bank to its ECO round, extraction and hand-off views; then the bank's sign-off beside the
+# top's flow, which needs only the bank's views; then the top's hand-off views, a run of the top's power
+# and ir checks alone, whose report the IR-split fault reads (a sign-off run empties its own folder, so the
+# fault cannot read the run that calls it), the top's sign-off and the project's own checks.
+#
+# The committed views (LEF and Liberty of both levels, and the manifest) are replaced by the release
+# build's, each file that differed being named in build/release/views_changed.txt, before the level's
+# sign-off compares them in its rebuilt check. The release commit carries them.
+#
+# Each step's start, end and exit status go to build/release/steps.tsv. The run goes on past a failed
+# sign-off verdict so that every figure is made, and exits non-zero if any step failed.
+set -u
+cd "$(dirname "$0")/.."
+OUT=build/release
+mkdir -p "$OUT"
+: > "$OUT/steps.tsv"
+: > "$OUT/views_changed.txt"
+FLAGS="--release --record"
+TOP_JOBS=${RELEASE_TOP_SIGNOFF_JOBS:-14}
+failed=0
+
+step() {
+  local name=$1; shift
+  local start end rc
+  start=$(date -u +%FT%TZ)
+  echo "== $start $name: $*"
+  "$@" > "$OUT/$name.log" 2>&1
+  rc=$?
+  end=$(date -u +%FT%TZ)
+  printf '%s\t%s\t%s\t%s\n' "$name" "$start" "$end" "$rc" >> "$OUT/steps.tsv"
+  echo "== $end $name: exit $rc"
+  [ "$rc" = 0 ] || failed=1
+  return "$rc"
+}
+
+refresh_views() {
+  local level=$1 file
+  for file in "$level.lef" "${level}_SS.lib" "${level}_TT.lib" "${level}_FF.lib"; do
+    if [ ! -f "build/handoff/$level/$file" ]; then
+      echo "FAIL views: build/handoff/$level/$file was not built"; return 1
+    fi
+    if ! cmp -s "build/handoff/$level/$file" "views/$file"; then
+      echo "views/$file differs from the release build: replaced" | tee -a "$OUT/views_changed.txt"
+      cp "build/handoff/$level/$file" "views/$file"
+    fi
+  done
+}
+
+m() { make --no-print-directory "$@"; }
+
+bank_build() {
+  m bank-final && m build/l2f_bank/results/asap7/l2f_bank/eco/6_final.gds && m targets-extract-bank && m -j3 handoff-bank
+}
+top_build() {
+  m top-final && m top-eco-final && m targets-extract-top && m -j3 handoff
+}
+
+step bank_build bank_build || { echo "release: the bank did not build"; exit 1; }
+step views_bank refresh_views l2f_bank || exit 1
+
+# The bank's sign-off beside the top's flow.
+( step bank_signoff m bank-signoff SIGNOFF_FLAGS="$FLAGS"; echo $? > "$OUT/bank_signoff.rc" ) &
+bank_pid=$!
+step top_build top_build; top_rc=$?
+wait "$bank_pid"
+bank_rc=$(cat "$OUT/bank_signoff.rc" 2>/dev/null || echo 1)
+[ "$bank_rc" = 0 ] || failed=1
+tail -3 "$OUT/bank_signoff.log"
+[ "$top_rc" = 0 ] || { echo "release: the top did not build"; exit 1; }
+
+step views_top refresh_views l2f_top || exit 1
+cp build/handoff/MANIFEST views/MANIFEST
+
+step top_ir m top-ir-copy
+step top_signoff m top-signoff SIGNOFF_FLAGS="$FLAGS" TOP_SIGNOFF_JOBS="$TOP_JOBS"
+tail -3 "$OUT/top_signoff.log"
+step own_checks m -k check-reset-x check-scan targets
+
+for level in l2f_bank l2f_top; do
+  /usr/bin/python3 - "$level" <<'EOF' | tee -a "$OUT/verdicts.txt"
+import json, sys
+level = sys.argv[1]
+try:
+    data = json.load(open(f"build/signoff/{level}/report.json"))
+except (OSError, ValueError) as error:
+    print(f"{level}: no readable sign-off report ({error})")
+    sys.exit(0)
+failed = [name for name, check in data.get("checks", {}).items() if check.get("status") not in ("pass", "n/a")]
+print(f"{level}: SIGNOFF {data.get('verdict')}, release {data.get('release')}, {len(data.get('checks', {}))} checks"
+      + (f", not passed: {' '.join(failed)}" if failed else ""))
+EOF
+done
+grep -q "SIGNOFF PASS" <(grep l2f_bank "$OUT/verdicts.txt") || failed=1
+grep -q "SIGNOFF PASS" <(grep l2f_top "$OUT/verdicts.txt") || failed=1
+echo "release: steps in $OUT/steps.tsv, exit $failed"
+exit "$failed"
