@@ -150,7 +150,9 @@ Top-level ports
      - scan chain outputs
 
 A transfer on a valid/ready channel takes place in a cycle where both are
-high. Every output is driven from a register.
+high. Every output is driven from a register, except the response bits that
+no response on their channel can set, which are tied to 0. These are bits
+[35:30] of ``req0_rsp_data`` and bits [35:8] of ``req1_rsp_data``.
 
 Request packet
 --------------
@@ -361,6 +363,9 @@ Snoop packet and response
    * - [33:0]
      - line address
 
+Bits [51:34] are not read, and a snoop that carries other values there is
+served as if they were 0.
+
 The response is one byte in the form of an ACE snoop response. Responses
 leave in the order of the snoops.
 
@@ -547,11 +552,12 @@ Bank partition ports
 --------------------
 
 The bank is hardened once and placed eight times. All its outputs leave from
-registers, and its inputs are registered at its pins except ``walk_start``,
-which is used at once so that ``walk_done`` is low in the next cycle. The top
-drives ``walk_start`` from a register. ``rsp_ready`` and ``vic_ready`` are
-registered with the offer that they take, and the bank acts on the take in the
-next cycle.
+registers, apart from bits [35:8] of ``rsp_data``, which are tied to 0. Its
+inputs are registered at its pins except ``walk_start``, which is used at once
+so that ``walk_done`` is low in the next cycle, and ``scan_en``, which is
+static in each mode. The top drives ``walk_start`` from a register.
+``rsp_ready`` and ``vic_ready`` are registered with the offer that they take,
+and the bank acts on the take in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -771,12 +777,16 @@ Where requests meet
        bank; the other request waits at the head of its channel's two-entry
        queue, whose ready falls only when the queue is full
    * - two requests to one set
-     - the second issues after the first's write; order as received
+     - when the first is a ``FILL`` or ``UPDATE``, the second issues after the
+       first's write slot; order as received
    * - snoop and request to one bank in one cycle
      - the snoop issues first
    * - snoop against the walk of its set
      - if the walker's read of the set issued first, the snoop waits for the
-       walker's write and sees the set as written; otherwise the walker waits
+       walker's write and sees the set as written; otherwise the snoop sees
+       the set as it was before the walk, and unless the snoop is a
+       ``READ_ONCE`` the walker reads the set only after the snoop's write
+       slot
    * - snoop against a victim in the bank queue
      - answered from the queue; an ownership or invalidating snoop cancels
        the victim, which is freed and never sent, and later snoops,

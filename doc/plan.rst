@@ -285,9 +285,10 @@ Issue rules
 
 - Priority at S0 is a snoop, then a request, then the walker. A candidate
   that a rule below holds back does not block a lower one.
-- ``FILL``, ``UPDATE``, the walker and every snoop type except ``READ_ONCE``
-  may write. ``LOOKUP`` and ``READ_ONCE`` never write. An operation issued in
-  cycle t writes in t+5 if it changes a way.
+- ``FILL``, ``UPDATE``, the walker and every defined snoop type except
+  ``READ_ONCE`` may write. ``LOOKUP``, ``READ_ONCE`` and a snoop of unknown
+  type never write. An operation issued in cycle t writes in t+5 if it
+  changes a way.
 - S0 issues nothing in a cycle with a write in S5, nor during the
   initialisation sweep.
 - The walker issues at most one read every two cycles, only in a slot that
@@ -301,11 +302,11 @@ Issue rules
 - An ``INJECT`` is taken from the request queue in its turn and arms the
   error at once. It uses no SRAM slot and has no response.
 
-Because the read-to-write distance is odd, a walker reading every other cycle
-fills the cycles between its reads with its own writes, and two write slots
-never fall in consecutive cycles. A snoop that meets a write therefore issues
-in the next cycle, so with no other snoop or request competing it waits at
-most one cycle for the port.
+Because the distance from issue to write is odd, a walker issuing every other
+cycle fills the cycles between its reads with its own writes, and two of its
+write slots never fall in consecutive cycles. A snoop that meets a write
+therefore issues in the next cycle, so with no other snoop or request
+competing it waits at most one cycle for the port.
 
 Hazard rules
 ~~~~~~~~~~~~
@@ -546,9 +547,9 @@ Walk
 ~~~~
 
 In an idle bank the walker reads a set every two cycles and writes it five
-cycles after the read, so reads and writes alternate and one set is done every
-two cycles. Lookups and snoops are served as usual and take precedence.
-Victims flow to the buffer and the port as described above.
+cycles after issuing the read, so reads and writes alternate and one set is
+done every two cycles. Lookups and snoops are served as usual and take
+precedence. Victims flow to the buffer and the port as described above.
 
 Completion and status
 ~~~~~~~~~~~~~~~~~~~~~
@@ -772,7 +773,9 @@ arrive about 440 ps into the cycle. The buffer therefore forms four picks
 from early terms, and those late signals and ``search_valid`` select one
 (see `Credit to request`_). In the flow's final report of run
 ``l2f_top_route_4`` this path read -16.6 ps at SS, from
-``u_snoop_dist/flight_bank[13]`` to ``u_wb_buffer/oldest_q[10]``.
+``u_snoop_dist/flight_bank[13]`` to ``u_wb_buffer/oldest_q[10]``. Every path
+out of the pick registers had more than 170 ps to spare, so the top's clock
+stage now delays their clock by about 30 ps at SS.
 
 Reset to ready
 ~~~~~~~~~~~~~~
@@ -907,12 +910,14 @@ note and the floorplan note.
      - 468.72 x 234.36 um, 4 x 107.136 + 3 x 9.936 + edge strips wide and
        2 x 97.2 + 30.24 + edge strips high
 
-The south banks are placed R0 and the north banks MX, so every bank's pin
-edge faces the spine. Inside a bank the four SRAMs stand in a row along the
-edge away from the spine. Their 139 signals leave west on M4 into a pin
-channel and run along it on M3 and M5. The pipeline sits between the SRAM row
-and the pin edge, and the walker and victim queue beside the pins. A bank's
-229 pins are on M5 along its spine-facing edge, with ``clk`` at its centre.
+The south banks are placed R0 and the north banks MX, so every bank's pin edge
+faces the spine. Inside a bank the four SRAMs stand in two pairs along the
+edge away from the spine, flush with the west and east core edges. In each
+pair the west SRAM is mirrored, so that both pin edges face one shared pin
+channel of about 12 um. Each SRAM's 139 signals leave on M4 into that channel
+and run along it on M3 and M5. The pipeline sits between the SRAM row and the
+pin edge, and the walker and victim queue beside the pins. A bank's 229 pins
+are on M5 along its spine-facing edge, with ``clk`` at its centre.
 
 Request and writeback pins are on M7 on the north edge over ``u_bank5`` and
 ``u_bank6``, and run straight down over the north banks to the logic at the
@@ -1012,10 +1017,12 @@ Status
 ------
 
 RTL freeze was declared at commit cf83033, with the bank outline of
-107.136 x 92.88 um and the die outline of 468.72 x 234.36 um. Three RTL
-changes followed, each with its reason: the victim queue at 12 entries for
-size, the writeback buffer's pick registered from the next state for the
-credit path's timing, and the constant response bits for the ``rtl`` check.
+107.136 x 92.88 um and the die outline of 468.72 x 234.36 um. The RTL then
+changed for three reasons: the victim queue at 12 entries for size, the
+writeback buffer's pick registered from the next state and later formed four
+ways for the credit path's timing, and the constant response bits for the
+``rtl`` check. A further edit of the response merge changed only how its
+registers are written, which Icarus needs.
 The bank outline then became 107.136 x 97.2 um, inside the same die, which
 the locked limits hold as a goal. A later RTL change needs a reason from a
 report, a review finding or a failing test, and each run record names the RTL
