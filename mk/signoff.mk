@@ -1,7 +1,7 @@
 # FULL SIGN-OFF
 # Every level from the committed sources to GDS, then the sign-off command at each level and the project's
 # own checks. It takes hours, so CI does not run it.
-.PHONY: signoff signoff-bank signoff-top signoff-own views release
+.PHONY: signoff signoff-bank signoff-top signoff-own views release bank-record top-record
 
 signoff:
 	@$(MAKE) --no-print-directory -k signoff-bank signoff-top signoff-own
@@ -26,8 +26,18 @@ signoff-own: signoff-top
 	$(MAKE) --no-print-directory -k check-reset-x check-scan targets
 
 # RELEASE
-# The same builds from a clean checkout, with each level's sign-off made as a release run (--release
-# --record), the bank's beside the top's flow; the committed views and manifest are replaced by the
+# The same builds from a clean checkout, with each level's sign-off made as a release run (--release)
+# after a run that records its figures, the bank's beside the top's flow; the committed views and manifest are replaced by the
 # build's before the runs that compare them. Steps, times and verdicts in build/release. See tools/release.sh.
 release:
 	tools/release.sh
+
+# The checks that give the figures in runs/signoff.csv, run with --record. A release run compares with the
+# record and may not write it.
+RECORD_CHECKS = size,placement,routing,power,slack,constrained,exceptions
+bank-record:
+	signoff run signoff/l2f_bank.toml --record --only $(RECORD_CHECKS) --out build/release/record_bank -j $(SIGNOFF_CORES)
+
+top-record:
+	signoff run signoff/l2f_top.toml --record --only $(RECORD_CHECKS) --out build/release/record_top \
+	  -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_VARS)

@@ -1,6 +1,10 @@
 #!/usr/bin/env bash
 # The release run (make release): both levels from the committed sources to GDS, their hand-off views, and
-# each level's sign-off as a release run (signoff run --release --record), then the project's own checks.
+# each level's sign-off as a release run (signoff run --release), then the project's own checks.
+#
+# A release compares its figures with runs/signoff.csv and may not write them, so each level first gets a
+# run of the checks that give the recorded figures, with --record (make bank-record, top-record). The bench's
+# figures come from the RTL, which a rebuild does not change, so the bench is left to the release run.
 #
 # Order: the bank to its ECO round, extraction and hand-off views; then the bank's sign-off beside the
 # top's flow, which needs only the bank's views; then the top's hand-off views, a run of the top's power
@@ -19,7 +23,6 @@ OUT=build/release
 mkdir -p "$OUT"
 : > "$OUT/steps.tsv"
 : > "$OUT/views_changed.txt"
-FLAGS="--release --record"
 TOP_JOBS=${RELEASE_TOP_SIGNOFF_JOBS:-14}
 failed=0
 
@@ -63,7 +66,7 @@ step bank_build bank_build || { echo "release: the bank did not build"; exit 1; 
 step views_bank refresh_views l2f_bank || exit 1
 
 # The bank's sign-off beside the top's flow.
-( step bank_signoff m bank-signoff SIGNOFF_FLAGS="$FLAGS"; echo $? > "$OUT/bank_signoff.rc" ) &
+( step bank_record m bank-record && step bank_signoff m bank-signoff SIGNOFF_FLAGS=--release; echo $? > "$OUT/bank_signoff.rc" ) &
 bank_pid=$!
 step top_build top_build; top_rc=$?
 wait "$bank_pid"
@@ -76,7 +79,8 @@ step views_top refresh_views l2f_top || exit 1
 cp build/handoff/MANIFEST views/MANIFEST
 
 step top_ir m top-ir-copy
-step top_signoff m top-signoff SIGNOFF_FLAGS="$FLAGS" TOP_SIGNOFF_JOBS="$TOP_JOBS"
+step top_record m top-record
+step top_signoff m top-signoff SIGNOFF_FLAGS=--release TOP_SIGNOFF_JOBS="$TOP_JOBS"
 tail -3 "$OUT/top_signoff.log"
 step own_checks m -k check-reset-x check-scan targets
 
