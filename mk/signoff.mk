@@ -38,6 +38,9 @@ RECORD_CHECKS = size,placement,routing,power,slack,constrained,exceptions
 bank-record:
 	signoff run signoff/l2f_bank.toml --record --only $(RECORD_CHECKS) --out build/release/record_bank -j $(SIGNOFF_CORES)
 
+# The top's also runs ir, and its report is copied where the IR-split fault of the top's release run reads
+# it (build/targets/runs): a run empties its own folder, so that fault cannot read the run that calls it.
 top-record:
-	signoff run signoff/l2f_top.toml --record --only $(RECORD_CHECKS) --out build/release/record_top \
+	signoff run signoff/l2f_top.toml --record --only $(RECORD_CHECKS),ir --out build/release/record_top \
 	  -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_VARS)
+	$(MAKE) --no-print-directory targets-copy-run-top TARGETS_TOP_RUN=build/release/record_top

@@ -162,15 +162,7 @@ $(TOP_SIGNOFF_OUT)/report.json: $(TOP_STAMPS)/signoff.sum
 	test -f $@
 	$(MAKE) --no-print-directory targets-copy-run-top
 
-# The top's power and ir checks alone, their report copied where the IR-split fault and target read it
-# (build/targets/runs). make release runs it before the top's release run, whose faults check needs the
-# top's report while that run's own folder is still empty.
-TOP_IR_OUT = build/release/ir_top
-top-ir-copy:
-	signoff run signoff/l2f_top.toml --only power,ir --out $(TOP_IR_OUT) -j $(TOP_SIGNOFF_JOBS) $(TOP_SIGNOFF_VARS)
-	$(MAKE) --no-print-directory targets-copy-run-top TARGETS_TOP_RUN=$(TOP_IR_OUT)
-
-.PHONY: top-ir-copy top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-final top-signoff top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-final top-signoff top-early
 .PHONY: top-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb

@@ -7,9 +7,9 @@
 # figures come from the RTL, which a rebuild does not change, so the bench is left to the release run.
 #
 # Order: the bank to its ECO round, extraction and hand-off views; then the bank's sign-off beside the
-# top's flow, which needs only the bank's views; then the top's hand-off views, a run of the top's power
-# and ir checks alone, whose report the IR-split fault reads (a sign-off run empties its own folder, so the
-# fault cannot read the run that calls it), the top's sign-off and the project's own checks.
+# top's flow, which needs only the bank's views; then the top's hand-off views, its record run (which also
+# gives the ir report that the IR-split fault reads), and the top's sign-off beside the project's own checks
+# on the flow's extracted copies. The IR split is judged last, on both release runs.
 #
 # The committed views (LEF and Liberty of both levels, and the manifest) are replaced by the release
 # build's, each file that differed being named in build/release/views_changed.txt, before the level's
@@ -23,7 +23,7 @@ OUT=build/release
 mkdir -p "$OUT"
 : > "$OUT/steps.tsv"
 : > "$OUT/views_changed.txt"
-TOP_JOBS=${RELEASE_TOP_SIGNOFF_JOBS:-14}
+TOP_JOBS=${RELEASE_TOP_SIGNOFF_JOBS:-12}
 failed=0
 
 step() {
@@ -78,11 +78,16 @@ tail -3 "$OUT/bank_signoff.log"
 step views_top refresh_views l2f_top || exit 1
 cp build/handoff/MANIFEST views/MANIFEST
 
-step top_ir m top-ir-copy
 step top_record m top-record
+( step own_checks nice -n 5 make --no-print-directory -k check-reset-x check-scan flat-timing clock-report \
+    target-hold target-slvt target-floorplan TARGETS_TOP_RUN=build/targets/extracted/l2f_top \
+    TARGETS_BANK_RUN=build/targets/extracted/l2f_bank; echo $? > "$OUT/own_checks.rc" ) &
+own_pid=$!
 step top_signoff m top-signoff SIGNOFF_FLAGS=--release TOP_SIGNOFF_JOBS="$TOP_JOBS"
 tail -3 "$OUT/top_signoff.log"
-step own_checks m -k check-reset-x check-scan targets
+wait "$own_pid"
+[ "$(cat "$OUT/own_checks.rc" 2>/dev/null)" = 0 ] || failed=1
+step target_ir m target-ir TARGETS_TOP_RUN=build/targets/runs/l2f_top TARGETS_BANK_RUN=build/targets/runs/l2f_bank
 
 for level in l2f_bank l2f_top; do
   /usr/bin/python3 - "$level" <<'EOF' | tee -a "$OUT/verdicts.txt"
