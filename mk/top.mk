@@ -68,9 +68,11 @@ TOP_FINAL_NEXT = END
 TOP_STAGES = synth floorplan place cts grt route final
 top_stage_name = $(shell echo $(1) | tr a-z A-Z)
 
-$(TOP_STAGES:%=$(TOP_STAMPS)/%.sum): $(TOP_STAMPS)/%.sum: FORCE
+# The bank views are built before any stamp is summed. In a clean build the synthesis stamp was once summed
+# before the views existed, and its next sum, with them, started the whole top again.
+$(TOP_STAGES:%=$(TOP_STAMPS)/%.sum): $(TOP_STAMPS)/%.sum: FORCE | $(TOP_EARLY_BANK_VIEWS) $(TOP_BANK_VIEWS)
 	@mkdir -p $(@D)
-	@{ sha256sum $(TOP_$(call top_stage_name,$*)_FILES) </dev/null; \
+	@{ sha256sum $(TOP_$(call top_stage_name,$*)_FILES) </dev/null || exit 1; \
 	  sed '/^# $(TOP_$(call top_stage_name,$*)_NEXT)$$/,$$d' $(TOP_CONFIG) | sha256sum; \
 	  $(if $(filter synth,$*),echo '$(TOP_SYNTH_DONT_USE)';) } > $@.new
 	@$(call keep_if_changed,$@)
