@@ -10,7 +10,10 @@ needs to place the block, clock it, feed it, reset it and test it.
 
 Both levels are signed off on the current RTL (12 victim queue entries):
 ``SIGNOFF PASS`` for ``l2f_bank`` and ``l2f_top`` in full runs with
-``--record`` on one commit. Every figure below names the run that gave it,
+``--record`` on one commit. The block is not released: a clean rebuild gave
+the same bank, but its top misses the clock slew limit, and the top's timing
+models are off flat timing by more than the 5 ps that we check (see
+`Hand-off views`_). Every figure below names the run that gave it,
 and the runs are recorded in ``runs/``. A figure that rests on the bank's
 abstract views or on the SRAM's typical-only model is marked as an estimate.
 
@@ -900,5 +903,49 @@ chip's timing runs need that file or the budgets written out.
 ``views/``, with ``MANIFEST``, which lists the SHA-256 sum and size of every
 hand-off file and of the databases and bank views that they came from. It
 refuses when a source was named on the command line, as for a trial. The
-GDS, SPEF, DEF and netlists are built and not committed. The views have not
-yet been built from final databases of both levels.
+GDS, SPEF, DEF and netlists are built and not committed. The committed views
+and manifest come from the signed-off databases (``l2f_bank_route_5`` and
+the ECO round of ``l2f_top_route_5``). A clean rebuild gave the bank's views
+byte for byte and the top's LEF unchanged; its top is not signed off (see
+the release 1.0 run record).
+
+We check the top's models against flat timing of both levels with their
+parasitics (``make check-model``). For the worst five arcs of each
+interface, and for the shortest and longest clock-tree paths, model and
+flat timing must agree within 5 ps at SS and FF. The bank's models pass
+within 3.2 ps. The top's do not yet, on the signed-off databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arcs
+     - worst at SS
+     - worst at FF
+   * - reset and scan input setup
+     - 8.0 ps (``scan_in[6]``)
+     - 8.7 ps (``scan_in[6]``)
+   * - reset and scan input hold
+     - 10.6 ps (``scan_in[4]``)
+     - 5.1 ps (``scan_in[4]``)
+   * - reset and scan clock to output
+     - 7.6 ps (``scan_out[8]``)
+     - 8.3 ps (``scan_out[8]``)
+   * - clock tree, longest
+     - 8.3 ps
+     - 0.4 ps
+   * - writeback clock to output
+     - 4.6 ps (``wb_data[0]``)
+     - 5.2 ps (``wb_data[0]``)
+
+In each row the model's figure lies below flat timing's, and every other group
+agrees within 1.0 ps.
+
+Two causes show in the paths. The bank's models are written with an ideal
+edge at ``clk`` and give single setup, hold and clock-tree figures, while
+the top delivers 28 to 44 ps of slew at the bank clock pins at SS, so flat
+timing clocks some bank flops about 10 ps later than the model. And the
+output tables take the load as lumped, which leaves out part of a long last
+wire to the pin (``scan_out[8]``, ``wb_data[0]``). Until this is mended, the
+chip should time the scan and reset ports and the block's clock latency
+with the margin in the table, or time the block flat from the hand-off
+netlists and SPEF.

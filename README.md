@@ -22,9 +22,25 @@ with `--record` on commit f84b3a9: `SIGNOFF PASS l2f_bank` (run
 +8.1 ps at SS, hold +5.2 ps). Flat timing of the pair meets setup by 7.8 ps
 at SS and hold by 5.1 ps at FF, and every target that the sign-off command
 does not measure passes (`make targets` on the two sign-off runs of
-f84b3a9, with the same figures as on the flow's own extraction). `signoff/pending` is empty. The release run, a
-clean rebuild with `make signoff` and `signoff run --release` at both
-levels, has not been made, and no release is stated.
+f84b3a9). The release run was made on commit d79e513 (`make release` from a
+clean checkout, run record `runs/release_1_0.rst`), and release 1.0 is not
+stated:
+
+- The bank came out of the clean build byte for byte as the signed-off one,
+  and `signoff run --release` passes on it (`SIGNOFF PASS l2f_bank`, 30
+  checks).
+- The clean build of the top is a different layout from route 5, since it is
+  placed on the signed-off bank's models from the start. After its ECO
+  round it leaves 15 leaf clock buffers over the 150 ps slew limit (175.5 ps
+  at SS) behind one tree net, so it is not signed off.
+- `signoff run --release` on the signed-off databases passes every check at
+  the bank and every check but `faults` at the top: the project's own check
+  of the top's timing models against flat timing fails before its fault is
+  planted, by up to 10.6 ps against its 5 ps tolerance.
+
+Both stand in `signoff/pending`. The committed hand-off views are those of
+the signed-off databases.
+
 The RTL moved after its freeze at cf83033, each change with its reason: the
 victim queue at 12 entries for size, the writeback buffer's pick registered
 from the next state for the credit path, and the constant response bits for
@@ -116,6 +132,7 @@ installs the Debian packages it uses.
 | `make handoff-commit` | copies the LEF, Liberty and manifest of a hand-off build into `views/` |
 | `make bench-depths` | the workload at `VQ_DEPTH` 4 and 8 |
 | `make signoff` | every level from a clean checkout to GDS with its ECO round, the extracted copies and hand-off views that sign-off reads, the sign-off command at each level and the checks above |
+| `make release` | the same from a clean checkout with each level's sign-off as a release run (`signoff run --release`) after a run of its recorded checks with `--record` (`make bank-record`, `make top-record`); the bank's runs go beside the top's flow, the committed views and manifest are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
 
 `make test` runs three lists side by side:
 
@@ -128,8 +145,8 @@ installs the Debian packages it uses.
   bank with `signoff run --early` on the top's netlist.
 
 It ends with a line `N passed, N failed`. On a clean clone of commit
-f84b3a9 it passed 12 of 12 in 35 minutes with an empty HOME, beside the two
-sign-off runs of that commit; on an otherwise idle machine it took 22
+cd3a57d it passed 12 of 12 in 19 minutes with an empty HOME, at the lowest
+priority beside the release build; on an otherwise idle machine it took 22
 minutes on 05dfab6.
 
 ## Testbench
@@ -278,20 +295,29 @@ levels on commit 553dd1b.
 
 ## Open items
 
-`signoff/pending` is empty. What is still open:
+`signoff/pending` holds two rows, and these are open:
 
-- The release run has not been made. `make signoff` has not run end to end
-  from a clean checkout: route 5 of the top was built in steps (placement on
-  the bank's first-round models, the tree and routing on its second-round
-  models, the final stage and the ECO round on the signed-off bank), and a
-  clean rebuild would place the top on the signed-off bank's models from the
-  start. Its figures may therefore differ from those above, and they are to
-  be compared with this README when it is made. The README does not yet
-  state a release.
-- `signoff run --release` has not been run at either level, so the planted
-  faults marked for release (flat timing, clock report, timing model, IR
-  split) have not run inside sign-off. Each was seen failing on its own
-  (`make targets-faults`, `make check-model`).
+- The clean build of the top (release 1.0 run) is not signed off. Its tree
+  stage left `clkbuf_2_2_0_clk_quarter2` driving 15 leaf buffers whose
+  inputs reach 151 to 176 ps at SS, over the 150 ps limit, and the ECO round
+  found no stronger cell than its BUFx24. The round's leaf split handles a
+  leaf with registers, not a tree net. Route 5 built its tree on the earlier
+  bank models and has no such net. The round must split such a net's loads
+  as well, and the top must then be signed off again from the clean build.
+- The top's timing models miss the 5 ps tolerance of `make check-model-top`
+  on the signed-off databases (table in the integration notes), so the
+  `faults` check of a top release run fails on `model_shifted_arc`. The
+  bank's models take an ideal edge at `clk` and single constraint values,
+  while the top gives its clock pins 28 to 44 ps of slew at SS. A trial that
+  wrote the bank's SS model with a 35 ps transition at `clk` mended
+  `scan_in[4]` but not the other arcs, so it is not taken. The output
+  tables also lump a long last wire to the pin.
+- The release run's own steps were partly made by hand: the first script
+  asked for `--release --record` in one run, which the command refuses, and
+  a stamp of the top's synthesis was summed before the bank views existed,
+  which restarted the top after routing. Both are fixed in the make files
+  (commits d58d5e6, f3f7f8a and 4e0863d), but `make release` has not yet run
+  through unattended.
 - The top's ECO round routes 43 nets again in 42 minutes, because the
   detailed router's first two passes still sweep the whole die.
 - The DRC check runs the deck on 226 of the top's 1,128 windows, as the
