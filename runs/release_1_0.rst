@@ -189,6 +189,13 @@ times that path on the bank's models, which clock the bank about 10 ps
 early (see below), and closed it at +3.4 ps. Route 5 had the margin to
 hide the same error. Skew at SS is 98.7 ps against the limit of 100.
 
+``make check-model-top`` on the clean build fails as on route 5, by up to
+14.9 ps at SS (``scan_in[6]`` setup) and 11.0 ps (``scan_in[4]`` hold),
+and at FF the shortest clock-tree arc reads 154.9 ps in the model against
+235.2 ps flat, a miss of 80.2 ps that route 5 did not show and that has
+not been traced. The routed clean top after its ECO round is in
+``runs/l2f_top_release_1_0.png``.
+
 The top's release run on the clean build was still running when this
 record was written, and its verdict is not recorded here.
 
