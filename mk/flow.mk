@@ -122,7 +122,7 @@ BANK_PIN_SLEW = 140
 # BANK_VIEW_AS_BUILT=1 writes them from the source as it stands, where a new RTL would rebuild it first.
 BANK_VIEW_PREREQUISITE = $(if $(BANK_VIEW_AS_BUILT),FORCE,$(BANK_VIEW_SOURCE))
 $(BANK_VIEWS)/l2f_bank_%.lib: $(BANK_VIEW_PREREQUISITE) constraints/l2f_bank_func.sdc flow/lib/write_views.tcl \
-  flow/lib/cut_resistance.tcl flow/lib/file_note.tcl
+  flow/lib/model_pin_slew.tcl flow/lib/cut_resistance.tcl flow/lib/file_note.tcl
 	@mkdir -p $(@D)
 	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEW_ODB=$(abspath $(BANK_VIEW_SOURCE)) VIEW_SDC=$(CURDIR)/constraints/l2f_bank_func.sdc \
@@ -130,6 +130,30 @@ $(BANK_VIEWS)/l2f_bank_%.lib: $(BANK_VIEW_PREREQUISITE) constraints/l2f_bank_fun
 	  VIEW_NAME=l2f_bank_$* VIEW_LIB=$(abspath $@) VIEW_PIN_SLEW=$(BANK_PIN_SLEW) $(if $(filter SS,$*),VIEW_LEF=$(abspath $(BANK_VIEWS))/l2f_bank.lef)
 
 $(BANK_VIEWS)/l2f_bank.lef: $(BANK_VIEWS)/l2f_bank_SS.lib
+
+# IN-CONTEXT MODELS FOR THE TOP
+# The views above are the bank's own, for the hand-off: they take an ideal edge at clk. Inside the top the
+# tree gives the bank's first clock buffer 28 to 38 ps of slew at SS (mean 32.6) and 20 to 28 ps at FF
+# (mean 23.0), read by flat timing of the release 1.0 build, and that buffer is then about 10 ps slower at
+# SS. Flat timing of that build read -7.1 ps on a path out of u_bank4 where the flow, on the ideal-edge
+# models, read +3.4 ps, and the top's own model, written on them, was off flat timing by up to 14.9 ps.
+# The top's flow and its sign-off therefore take models written at the mean slews (TT 27.0 ps, read the same
+# way on the signed-off pair of route 5), one corner a session, with the same LEF.
+BANK_CONTEXT_VIEWS = build/l2f_bank/views_context
+BANK_CONTEXT_CLOCK_SLEW = SS=32 TT=27 FF=23
+$(BANK_CONTEXT_VIEWS)/l2f_bank_%.lib: $(BANK_VIEW_PREREQUISITE) constraints/l2f_bank_func.sdc flow/lib/write_views.tcl \
+  flow/lib/model_pin_slew.tcl flow/lib/cut_resistance.tcl flow/lib/file_note.tcl
+	@mkdir -p $(@D)
+	$(BANK_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=views_context_$* \
+	  VIEW_ODB=$(abspath $(BANK_VIEW_SOURCE)) VIEW_SDC=$(CURDIR)/constraints/l2f_bank_func.sdc \
+	  VIEW_LIBS_VAR=$(patsubst $*=%,%,$(filter $*=%,$(BANK_VIEW_CORNER_LIBS))) \
+	  VIEW_CLOCK_TRANSITION=$(patsubst $*=%,%,$(filter $*=%,$(BANK_CONTEXT_CLOCK_SLEW))) \
+	  VIEW_SPEF=$(abspath $(@D))/l2f_bank_$*.spef \
+	  VIEW_NAME=l2f_bank_$* VIEW_LIB=$(abspath $@) VIEW_PIN_SLEW=$(BANK_PIN_SLEW)
+
+$(BANK_CONTEXT_VIEWS)/l2f_bank.lef: $(BANK_VIEWS)/l2f_bank.lef
+	@mkdir -p $(@D)
+	cp $< $@
 
 # PICTURES AND EARLY SIGN-OFF
 # The placed bank, and with BANK_PICTURE_STAGE=6_final the routed one with its M3 and M4 wires

@@ -34,7 +34,7 @@ HANDOFF_BANK_FILES = $(addprefix $(HANDOFF_BANK)/,l2f_bank.gds l2f_bank.lef $(HA
 HANDOFF_COMMIT_FILES = $(HANDOFF_TOP)/l2f_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%.lib) \
   $(HANDOFF_BANK)/l2f_bank.lef $(HANDOFF_CORNERS:%=$(HANDOFF_BANK)/l2f_bank_%.lib)
 
-HANDOFF_VIEW_SCRIPTS = flow/lib/write_views.tcl flow/lib/cut_resistance.tcl flow/lib/file_note.tcl
+HANDOFF_VIEW_SCRIPTS = flow/lib/write_views.tcl flow/lib/model_pin_slew.tcl flow/lib/cut_resistance.tcl flow/lib/file_note.tcl
 HANDOFF_TOP_VIEW_INPUTS = constraints/l2f_top_func.sdc $(HANDOFF_VIEW_SCRIPTS)
 HANDOFF_BANK_VIEW_INPUTS = constraints/l2f_bank_func.sdc $(HANDOFF_VIEW_SCRIPTS)
 HANDOFF_NETLIST_SCRIPTS = flow/lib/write_netlists.tcl flow/lib/file_note.tcl
@@ -58,11 +58,16 @@ handoff-top: $(HANDOFF_TOP_FILES)
 handoff-bank: $(HANDOFF_BANK_FILES)
 
 # TOP
-# The libraries of one corner, with the bank's model of that corner. The top's inputs carry the SDC's one
-# slew limit.
+# Each corner's OpenROAD session writes the top's parasitics from the layout, and at SS its abstract, with
+# the libraries of that corner and the bank's model of that corner. The corner's timing model is then
+# written by OpenSTA from flat timing of both levels: the top's netlist and the bank's, with the
+# parasitics that each level's session wrote (flow/lib/write_flat_model.tcl). The top's inputs carry the
+# SDC's one slew limit.
 HANDOFF_TOP_CORNER_LIBS = SS=WC_NLDM_LIB_FILES TT=TC_NLDM_LIB_FILES FF=BC_NLDM_LIB_FILES
 HANDOFF_TOP_PIN_SLEW = 150
-HANDOFF_TOP_SETTINGS = $(call handoff_corner_libs,$*,$(HANDOFF_TOP_CORNER_LIBS)) $(HANDOFF_TOP_PIN_SLEW)
+HANDOFF_TOP_SETTINGS = $(call handoff_corner_libs,$*,$(HANDOFF_TOP_CORNER_LIBS))
+HANDOFF_MODEL_SCRIPTS = flow/lib/write_flat_model.tcl flow/lib/model_pin_slew.tcl flow/lib/file_note.tcl \
+  tools/targets/libraries.tcl constraints/l2f_top_func.sdc
 
 $(HANDOFF_STAMPS)/l2f_top.sum: FORCE
 	$(call handoff_stamp,$(TOP_HANDOFF_ODB))
@@ -70,20 +75,32 @@ $(HANDOFF_STAMPS)/l2f_top.sum: FORCE
 $(HANDOFF_CORNERS:%=$(HANDOFF_STAMPS)/l2f_top_%.sum): $(HANDOFF_STAMPS)/l2f_top_%.sum: $(HANDOFF_STAMPS)/l2f_top.sum FORCE
 	$(call handoff_stamp,$< $(HANDOFF_TOP_VIEW_INPUTS) $(TOP_HANDOFF_BANK_VIEWS)/l2f_bank_$*.lib,$(HANDOFF_TOP_SETTINGS))
 
-$(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%.lib): $(HANDOFF_TOP)/l2f_top_%.lib: $(HANDOFF_STAMPS)/l2f_top_%.sum
-	@mkdir -p $(@D) $(HANDOFF_SESSIONS)
+$(HANDOFF_CORNERS:%=$(HANDOFF_SESSIONS)/l2f_top_%.done): $(HANDOFF_SESSIONS)/l2f_top_%.done: $(HANDOFF_STAMPS)/l2f_top_%.sum
+	@mkdir -p $(HANDOFF_TOP) $(HANDOFF_SESSIONS)
 	$(TOP_ORFS) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(abspath $(HANDOFF_LOGS)) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/lib/write_views.tcl RUN_LOG_NAME_STEM=l2f_top_$* \
 	  VIEW_ODB=$(abspath $(TOP_HANDOFF_ODB)) VIEW_SOURCE_NAME=$(TOP_HANDOFF_ODB) \
 	  VIEW_SDC=$(CURDIR)/constraints/l2f_top_func.sdc \
 	  VIEW_LIBS_VAR=$(call handoff_corner_libs,$*,$(HANDOFF_TOP_CORNER_LIBS)) \
 	  VIEW_BLOCK_LIBS=$(abspath $(TOP_HANDOFF_BANK_VIEWS)/l2f_bank_$*.lib) \
-	  VIEW_NAME=l2f_top_$* VIEW_LIB=$(abspath $@) VIEW_REQUIRE_ROUTED=1 VIEW_PIN_SLEW=$(HANDOFF_TOP_PIN_SLEW) \
+	  VIEW_NAME=l2f_top_$* VIEW_REQUIRE_ROUTED=1 \
 	  VIEW_SPEF=$(abspath $(call handoff_spef,l2f_top,$*)) \
 	  $(if $(filter SS,$*),VIEW_LEF=$(abspath $(HANDOFF_TOP))/l2f_top.lef)
+	touch $@
 
-$(HANDOFF_TOP)/l2f_top.lef: $(HANDOFF_TOP)/l2f_top_SS.lib
-$(HANDOFF_SPEF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%.spef): $(HANDOFF_TOP)/l2f_top_%.spef: $(HANDOFF_TOP)/l2f_top_%.lib
+$(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%.lib): $(HANDOFF_TOP)/l2f_top_%.lib: $(HANDOFF_SESSIONS)/l2f_top_%.done \
+  $(HANDOFF_BANK)/l2f_bank_%.lib $(HANDOFF_TOP)/l2f_top.v $(HANDOFF_BANK)/l2f_bank.v $(HANDOFF_MODEL_SCRIPTS)
+	@mkdir -p $(HANDOFF_LOGS)
+	MODEL_CORNER=$* MODEL_TOP_NETLIST=$(HANDOFF_TOP)/l2f_top.v MODEL_BANK_NETLIST=$(HANDOFF_BANK)/l2f_bank.v \
+	  MODEL_TOP_SPEF=$(call handoff_spef,l2f_top,$*) MODEL_BANK_SPEF=$(call handoff_spef,l2f_bank,$*) \
+	  MODEL_SDC=constraints/l2f_top_func.sdc MODEL_NAME=l2f_top_$* MODEL_LIB=$@ \
+	  MODEL_PIN_SLEW=$(HANDOFF_TOP_PIN_SLEW) \
+	  MODEL_SOURCE_NAME="$(HANDOFF_TOP)/l2f_top.v and $(HANDOFF_BANK)/l2f_bank.v with their $* parasitics" \
+	  $(TARGETS_STA) -threads $(HANDOFF_CORES) flow/lib/write_flat_model.tcl > $(HANDOFF_LOGS)/l2f_top_$*_model.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/l2f_top_$*_model.log; rm -f $@; exit 1; }
+
+$(HANDOFF_TOP)/l2f_top.lef: $(HANDOFF_SESSIONS)/l2f_top_SS.done
+$(HANDOFF_SPEF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%.spef): $(HANDOFF_TOP)/l2f_top_%.spef: $(HANDOFF_SESSIONS)/l2f_top_%.done
 
 $(HANDOFF_STAMPS)/l2f_top_netlists.sum: $(HANDOFF_STAMPS)/l2f_top.sum FORCE
 	$(call handoff_stamp,$< $(HANDOFF_NETLIST_SCRIPTS))

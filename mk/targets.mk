@@ -22,7 +22,7 @@ TARGETS_BANK_ODB ?= $(if $(filter placed,$(TARGETS_STAGE)),$(TARGETS_BANK_PLACED
 TARGETS_TOP_LOGS ?= build/l2f_top/logs/asap7/l2f_top/base
 TARGETS_BANK_LOGS ?= build/l2f_bank/logs/asap7/l2f_bank/base
 
-.PHONY: targets flat-timing clock-report target-hold target-slvt target-floorplan target-ir
+.PHONY: targets flat-timing clock-report bank-clock-slew target-hold target-slvt target-floorplan target-ir
 .PHONY: targets-estimate estimate-parasitics flat-timing-estimate clock-report-estimate targets-faults
 
 targets:
@@ -55,6 +55,17 @@ flat-timing:
 
 clock-report:
 	$(call targets_sessions,tools/targets/clock_report.tcl,$(TARGETS_CLOCK_REPORTS),func:SS func:FF)
+
+# The clock slew at each bank's first tree buffer, which the bank's in-context models take (a reading)
+bank-clock-slew:
+	@mkdir -p $(TARGETS_WORK)/bank_clock_slew
+	@for corner in SS FF; do \
+	  ( TARGETS_CORNER=$$corner TARGETS_TOP_RUN=$(TARGETS_TOP_RUN) TARGETS_BANK_RUN=$(TARGETS_BANK_RUN) \
+	    $(TARGETS_STA) tools/targets/bank_clock_slew.tcl > $(TARGETS_WORK)/bank_clock_slew/$$corner.log 2>&1 ) & \
+	done; wait
+	@grep -hE '^(u_bank|BANK|FAIL)' $(TARGETS_WORK)/bank_clock_slew/SS.log $(TARGETS_WORK)/bank_clock_slew/FF.log
+	@for corner in SS FF; do grep -q "^BANK CLOCK SLEW $$corner: mean" $(TARGETS_WORK)/bank_clock_slew/$$corner.log \
+	  || { echo "FAIL no reading at $$corner: $(TARGETS_WORK)/bank_clock_slew/$$corner.log"; exit 1; }; done
 
 # CELL SHARES AND FLOORPLAN
 target-hold:

@@ -5,7 +5,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/l2f_top/base
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/l2f_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/l2f_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_VIEWS ?= build/l2f_bank/views
+# The bank's in-context models (mk/flow.mk)
+TOP_VIEWS ?= $(BANK_CONTEXT_VIEWS)
 TOP_BANK_VIEWS = $(TOP_VIEWS)/l2f_bank.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/l2f_bank_$(corner).lib)
 # Synthesis, floorplan and placement may take earlier views of the bank, written from its placed database,
 # so that the top can be placed while the bank is routed. Their ideal clock matches the top's own before its
@@ -51,7 +52,8 @@ TOP_FLOORPLAN_FILES = flow/l2f_top/floorplan.tcl flow/l2f_top/pins.tcl flow/l2f_
 	flow/lib/scan_swap.tcl $(TOP_EARLY_VIEWS)/l2f_bank_FF.lib
 TOP_PLACE_FILES = flow/l2f_top/global_place.tcl flow/l2f_top/scan_return.tcl flow/lib/scan_stitch.tcl \
 	flow/lib/placement_checks.tcl flow/lib/repair_placed.tcl flow/lib/spare_cells.tcl
-TOP_CTS_FILES = flow/l2f_top/clock.tcl flow/l2f_top/clock_repair.tcl $(TOP_VIEWS)/l2f_bank_SS.lib \
+TOP_CTS_FILES = flow/l2f_top/clock.tcl flow/l2f_top/clock_repair.tcl flow/lib/clock_leaf_split.tcl \
+	flow/lib/extracted_slew.tcl $(TOP_VIEWS)/l2f_bank_SS.lib \
 	$(TOP_VIEWS)/l2f_bank_FF.lib
 TOP_GRT_FILES = flow/l2f_top/global_route.tcl flow/l2f_top/global_route_repair.tcl flow/lib/extracted_slew.tcl
 TOP_ROUTE_FILES =

@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 top_variant = "eco"
-bank_views = "build/l2f_bank/views"
+bank_views = "build/l2f_bank/views_context"
 bank_gds = "build/l2f_bank/results/asap7/l2f_bank/eco/6_final.gds"
 bank_report = "build/signoff/l2f_bank/report.json"
 

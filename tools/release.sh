@@ -9,7 +9,8 @@
 # Order: the bank to its ECO round, extraction and hand-off views; then the bank's sign-off beside the
 # top's flow, which needs only the bank's views; then the top's hand-off views, its record run (which also
 # gives the ir report that the IR-split fault reads), and the top's sign-off beside the project's own checks
-# on the flow's extracted copies. The IR split is judged last, on both release runs.
+# on the flow's extracted copies. The IR split is judged next, on both release runs, and the scan shift
+# simulations last, alone.
 #
 # The committed views (LEF and Liberty of both levels, and the manifest) are replaced by the release
 # build's, each file that differed being named in build/release/views_changed.txt, before the level's
@@ -79,7 +80,7 @@ step views_top refresh_views l2f_top || exit 1
 cp build/handoff/MANIFEST views/MANIFEST
 
 step top_record m top-record
-( step own_checks nice -n 5 make --no-print-directory -k check-reset-x check-scan flat-timing clock-report \
+( step own_checks nice -n 5 make --no-print-directory -k check-reset-x flat-timing clock-report check-model bank-clock-slew \
     target-hold target-slvt target-floorplan TARGETS_TOP_RUN=build/targets/extracted/l2f_top \
     TARGETS_BANK_RUN=build/targets/extracted/l2f_bank; echo $? > "$OUT/own_checks.rc" ) &
 own_pid=$!
@@ -88,6 +89,9 @@ tail -3 "$OUT/top_signoff.log"
 wait "$own_pid"
 [ "$(cat "$OUT/own_checks.rc" 2>/dev/null)" = 0 ] || failed=1
 step target_ir m target-ir TARGETS_TOP_RUN=build/targets/runs/l2f_top TARGETS_BANK_RUN=build/targets/runs/l2f_bank
+# The scan shift simulations run last, on an idle machine: beside the top's sign-off they ran past their
+# time limits in the first release run and were not judged.
+step scan_shift m -k check-scan
 
 for level in l2f_bank l2f_top; do
   /usr/bin/python3 - "$level" <<'EOF' | tee -a "$OUT/verdicts.txt"

@@ -171,6 +171,21 @@ estimate_parasitics -placement
 file delete $::env(REPORTS_DIR)/4_clock_insertion.rpt
 report_clock "after the tree"
 
+# TREE NETS OVER THE SLEW LIMIT
+# The tree builder can leave a net inside the tree over the design's slew
+# limit behind its strongest buffer: in the release 1.0 build, the quarter net
+# clknet_2_2_0_clk_quarter2 drove 19 leaf buffers, 15 of them over 150 ps at
+# SS from this stage to the end (175.5 ps after routing). Such a net hands the
+# farther half of its loads to a copy of its driver before the banks are
+# matched, so that the balancing below sees the new branch.
+source $::env(TOP_FLOW_LIB)/extracted_slew.tcl
+source $::env(TOP_FLOW_LIB)/clock_leaf_split.tcl
+if {[split_slow_clock_tree_nets]} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_clock "after splitting tree nets"
+}
+
 # TOP REGISTERS AGAINST THE BANKS
 # The banks' registers sit a bank tree below their clk pins, and the top's
 # registers on each tap must match them. Every tap's registers and banks are

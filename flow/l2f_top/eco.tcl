@@ -59,7 +59,12 @@ foreach inst [$block getInsts] {
 # strip on M2 to M4). A clock leaf whose farthest registers see over 60 ps at
 # the slow corner, which is over sign-off's clock slew limit at the typical
 # one, hands those registers and any within 6 ps of the limit to a copy of its
-# driver. Setup and hold are then taken to 5 ps. Only new and resized cells
+# driver. A net inside the tree that still misses slew behind the strongest
+# buffer hands the farther half of its loads to a copy of its driver (the
+# clean rebuild's quarter net clknet_2_2_0_clk_quarter2 kept 15 leaf buffers at
+# up to 175.5 ps behind a BUFx24). Setup and hold are then taken to 5 ps, on
+# the bank's in-context models, which see the clock slew that the top's tree
+# gives at the bank's clk pin. Only new and resized cells
 # may move. Every other cell is locked around legalisation, so that the routing
 # around it stays.
 set ::env(SETUP_SLACK_MARGIN) 5
@@ -76,6 +81,7 @@ split_slow_clock_leaves 60 6
 for {set round 1} {$round <= 3} {incr round} {
   if {![size_up_slew_drivers]} break
 }
+split_slow_clock_tree_nets
 repeat_long_wires BUFx12f_ASAP7_75t_L
 if {[catch {repair_timing_helper -max_buffer_percent 1} message]} {
   utl::warn FLW 978 "ECO timing repair stopped at its buffer cap: $message"

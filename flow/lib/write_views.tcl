@@ -35,6 +35,12 @@ set tree [expr {$routed || [info exists ::env(VIEW_CLOCK_TREE)]}]
 set ::clock_tree_built $tree
 set ::views_without_clock_driver 1
 read_sdc $::env(VIEW_SDC)
+# An in-context model (VIEW_CLOCK_TRANSITION, in ps) sees the clock slew that the level above gives at clk.
+# The block's first tree buffer is then slower than behind an ideal edge, and every arc from clk moves with
+# it (about 10 ps at SS for the bank behind the top's 33 ps).
+if {[info exists ::env(VIEW_CLOCK_TRANSITION)]} {
+    set_input_transition $::env(VIEW_CLOCK_TRANSITION) [get_ports clk]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$tree} {
     set_propagated_clock [all_clocks]
@@ -62,26 +68,13 @@ if {$routed} {
 
 # write_timing_model counts source latency into the model.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(VIEW_NAME) -cell_name [[ord::get_db_block] getName] $::env(VIEW_LIB)
-
-# PIN SLEW LIMIT
-# The model carries no slew limit on its inputs, so the pin budget that the block was closed with is
-# written into every input pin, and the level above must repair its wires to it.
-set slew_limit $::env(VIEW_PIN_SLEW)
-set file [open $::env(VIEW_LIB)]
-set model [read $file]
-close $file
-set pins [regsub -all {direction : input;} $model "direction : input;\n      max_transition : $slew_limit;" model]
-if {$pins == 0} {
-    utl::error FLW 980 "no input pin found in $::env(VIEW_LIB)"
+# Without VIEW_LIB the session writes the parasitics and the abstract only (the top, whose model is written
+# from flat timing of both levels by flow/lib/write_flat_model.tcl).
+if {[info exists ::env(VIEW_LIB)]} {
+    write_timing_model -library_name $::env(VIEW_NAME) -cell_name [[ord::get_db_block] getName] $::env(VIEW_LIB)
+    source [file dirname [info script]]/model_pin_slew.tcl
+    finish_model $::env(VIEW_LIB) $::env(VIEW_PIN_SLEW) $note
 }
-if {$note ne "" && ![regsub {(comment\s*: )"";} $model "\\1\"$note\";" model]} {
-    utl::error FLW 982 "no library comment in $::env(VIEW_LIB)"
-}
-set file [open $::env(VIEW_LIB) w]
-puts -nonewline $file $model
-close $file
-utl::info FLW 981 "max_transition $slew_limit on $pins input pins"
 
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
