@@ -32,12 +32,39 @@ foreach bank $banks {
 report_parasitic_annotation
 
 # CONSTRAINTS
+# As the model takes them: no driver on clk, which the model would otherwise count into every arc, no source
+# latency and no derates (write_timing_model sets the SDC's derates aside itself).
 set ::clock_tree_built 1
 set ::views_without_clock_driver 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
-# write_timing_model counts source latency into the model.
 set_clock_latency -source 0 [all_clocks]
+unset_timing_derate
+
+# FLAT ARRIVALS AT THE OUTPUTS
+# At the SDC's output load, for the tables below
+proc flat_arrival {port edge} {
+    set arrivals {}
+    foreach path [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+        lappend arrivals [expr {[$path data_arrival_time] * 1e12}]
+    }
+    return [expr {[llength $arrivals] ? [tcl::mathfunc::max {*}$arrivals] : ""}]
+}
+set flat {}
+foreach port [get_ports -filter "direction == output" *] {
+    foreach edge {rise fall} {
+        dict set flat [list [get_full_name $port] $edge] [flat_arrival $port $edge]
+    }
+}
+set output_load ""
+foreach port [get_ports -filter "direction == output" *] {
+    set load [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e15}]
+    if {$output_load eq ""} {
+        set output_load $load
+    } elseif {abs($load - $output_load) > 1e-6} {
+        error "FLW-0949 the SDC's output loads differ ([get_full_name $port]: $load fF, others $output_load fF)"
+    }
+}
 
 write_timing_model -library_name $::env(MODEL_NAME) -cell_name l2f_top $::env(MODEL_LIB)
 
@@ -57,6 +84,76 @@ if {$at < 0} {
     error "FLW-0949 no bus in $::env(MODEL_LIB) to put the supply pins ahead of"
 }
 set model [string replace $model $at $at "\n$supplies"]
+
+# CLOCK-TO-OUTPUT TABLES ANCHORED AT THE SDC'S LOAD
+# write_timing_model takes the arrival at each output with the SDC's load and then adds the driver's own
+# delay over the table's load as if the arrival had been taken without it: read at the SDC's 4 fF, the
+# tables stood 11.6 ps over flat timing behind a BUFx2 (snp_rsp_data[7] at SS, signed-off pair of route 5).
+# The driver's delay also takes the load as sitting on the driver, which leaves out the resistance of a long
+# last wire to the pin (8.7 ps under flat timing behind scan_out[8] at FF, the same pair, with the load
+# left out of the SDC). Each clock-to-output table is therefore moved by the difference between flat timing
+# at the SDC's load and the table at that load plus the pin's own capacitance, as the level above reads it,
+# so that it is exact at the load that the block was closed with and keeps the driver's slope around it.
+proc table_at {index values load} {
+    set segment 0
+    while {$segment < [llength $index] - 2 && $load > [lindex $index [expr {$segment + 1}]]} {
+        incr segment
+    }
+    lassign [lrange $index $segment [expr {$segment + 1}]] x0 x1
+    lassign [lrange $values $segment [expr {$segment + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+set lines [split $model \n]
+set pin ""
+set capacitance ""
+set clocked 0
+set index {}
+set table ""
+set shifts {}
+for {set number 0} {$number < [llength $lines]} {incr number} {
+    set line [lindex $lines $number]
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+        set capacitance ""
+        set clocked 0
+    } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+);} $line -> value]} {
+        set capacitance $value
+    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+        set clocked 0
+    } elseif {[regexp {^\s*timing_type\s*:\s*rising_edge;} $line]} {
+        set clocked 1
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
+    } elseif {[regexp {^\s*(rise_transition|fall_transition)\(} $line]} {
+        set table ""
+    } elseif {$clocked && $table ne "" && [regexp {^(\s*)index_1\("([^"]*)"\);} $line -> - text]} {
+        set index [lmap value [split $text ,] {string trim $value}]
+    } elseif {$clocked && $table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent text]} {
+        set values [lmap value [split [string trimright $text ,] ,] {string trim $value}]
+        if {[llength $values] != [llength $index] || [llength $index] < 2 || $capacitance eq ""} {
+            error "FLW-0949 the $table table of $pin in $::env(MODEL_LIB) has no load index of its length"
+        }
+        set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+        set arrival [expr {[dict exists $flat [list $pin $edge]] ? [dict get $flat [list $pin $edge]] : ""}]
+        if {$arrival eq ""} {
+            error "FLW-0949 no flat arrival at $pin $edge for its clock-to-output table"
+        }
+        set shift [expr {$arrival - [table_at $index $values [expr {$output_load + $capacitance}]]}]
+        lappend shifts [list $shift $pin $edge]
+        set values [lmap value $values {format %.5f [expr {$value + $shift}]}]
+        lset lines $number "${indent}values(\"[join $values ,]\");"
+        set table ""
+    }
+}
+if {![llength $shifts]} {
+    error "FLW-0949 no clock-to-output table in $::env(MODEL_LIB)"
+}
+set model [join $lines \n]
+set shifts [lsort -real -index 0 $shifts]
+puts [format "clock-to-output tables anchored at %.2f fF plus the pin: %d, moved by %+.1f to %+.1f ps" $output_load \
+    [llength $shifts] [lindex $shifts 0 0] [lindex $shifts end 0]]
+foreach entry [concat [lrange $shifts 0 2] [lrange $shifts end-2 end]] {
+    puts [format "  %-20s %-4s %+.1f ps" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+}
+
 set file [open $::env(MODEL_LIB) w]
 puts -nonewline $file $model
 close $file
