@@ -885,15 +885,44 @@ top's is copied only once it holds eight instances of a non-empty
      - ``func`` and ``shift``
      -
 
-Each timing model is written in a session of its own, with the libraries of
-one corner, the bank's model of that corner at the top, and wires extracted
-from the routed database. The ``func`` SDC is read without the driving cell
-on ``clk``, which the model would otherwise count into every arc. Every
-input pin carries a ``max_transition`` of the slew limit that its level was
-closed with: 150 ps at the top and 140 ps at the bank. ASAP7 has one set of
-extraction rules, so the SPEF files at SS and FF hold the same parasitics.
-The netlist with supply pins also holds the tap, decap and filler cells,
-which the other leaves out.
+The bank's timing models are written in an OpenROAD session a corner, with
+the libraries of that corner and wires extracted from the routed database.
+The ``func`` SDC is read without the driving cell on ``clk``, which the model
+would otherwise count into every arc, so the bank's own models take an ideal
+edge at ``clk``. The top's flow and sign-off use the bank's in-context models
+instead, written the same way with the clock slew that the top's tree gives
+at the bank's first clock buffer (32, 27 and 23 ps at SS, TT and FF, the
+means over the eight banks that ``make bank-clock-slew`` reads from flat
+timing); that slew makes the bank's first buffer about 10 ps slower at SS.
+
+The top's timing models are written by OpenSTA from flat timing of both
+levels: the top's netlist and the bank's, each with the parasitics that its
+level's session extracted, one corner a session, with the same SDC
+settings. Two corrections are made to what ``write_timing_model`` gives:
+
+- Each clock-to-output table is moved so that, read at the SDC's 4 fF plus
+  the pin's own capacitance, it equals flat timing at that load. The command
+  takes each output's arrival with the SDC's load and adds the driver's delay
+  over the table's load on top (11.6 ps too late at SS on ``snp_rsp_data[7]``
+  on the signed-off pair), and its lumped driver leaves out the resistance of
+  a long last wire (8.7 ps too early at FF on ``scan_out[8]`` with the load
+  left out). Around 4 fF the tables keep the driver's own slope, which leaves
+  out that wire; the ports with long last wires are ``scan_out[8]`` and
+  ``wb_data[0]``.
+- ``VDD`` and ``VSS`` are added as pins without arcs, as in the abstract.
+
+Every input pin carries a ``max_transition`` of the slew limit that its level
+was closed with: 150 ps at the top and 140 ps at the bank. ASAP7 has one set
+of extraction rules, so the SPEF files at SS and FF hold the same
+parasitics. The netlist with supply pins also holds the tap, decap and
+filler cells, which the other leaves out.
+
+The models give one clock-to-output table per arc, the late one:
+``write_timing_model`` writes no early tables. At the top, flat timing's
+earliest arrivals at the outputs lie up to 33.0 ps under the model at SS and
+19.8 ps at FF (signed-off pair), so the chip must time hold into its own
+registers from these ports with that margin, or from the hand-off netlists
+and SPEF.
 
 The SDC files are the committed constraints with a first line that says so.
 They source the sign-off command's ``sdc.tcl`` for the port budgets, so the
@@ -909,43 +938,14 @@ the ECO round of ``l2f_top_route_5``). A clean rebuild gave the bank's views
 byte for byte and the top's LEF unchanged; its top is not signed off (see
 the release 1.0 run record).
 
-We check the top's models against flat timing of both levels with their
-parasitics (``make check-model``). For the worst five arcs of each
-interface, and for the shortest and longest clock-tree paths, model and
-flat timing must agree within 5 ps at SS and FF. The bank's models pass
-within 3.2 ps. The top's do not yet, on the signed-off databases:
-
-.. list-table::
-   :header-rows: 1
-
-   * - arcs
-     - worst at SS
-     - worst at FF
-   * - reset and scan input setup
-     - 8.0 ps (``scan_in[6]``)
-     - 8.7 ps (``scan_in[6]``)
-   * - reset and scan input hold
-     - 10.6 ps (``scan_in[4]``)
-     - 5.1 ps (``scan_in[4]``)
-   * - reset and scan clock to output
-     - 7.6 ps (``scan_out[8]``)
-     - 8.3 ps (``scan_out[8]``)
-   * - clock tree, longest
-     - 8.3 ps
-     - 0.4 ps
-   * - writeback clock to output
-     - 4.6 ps (``wb_data[0]``)
-     - 5.2 ps (``wb_data[0]``)
-
-In each row the model's figure lies below flat timing's, and every other group
-agrees within 1.0 ps.
-
-Two causes show in the paths. The bank's models are written with an ideal
-edge at ``clk`` and give single setup, hold and clock-tree figures, while
-the top delivers 28 to 44 ps of slew at the bank clock pins at SS, so flat
-timing clocks some bank flops about 10 ps later than the model. And the
-output tables take the load as lumped, which leaves out part of a long last
-wire to the pin (``scan_out[8]``, ``wb_data[0]``). Until this is mended, the
-chip should time the scan and reset ports and the block's clock latency
-with the margin in the table, or time the block flat from the hand-off
-netlists and SPEF.
+We check each level's models against flat timing of the level with its
+parasitics (``make check-model``): for the worst five arcs of each interface,
+and for the shortest and longest clock-tree paths, model and flat timing must
+agree within 5 ps at SS and FF. The check reads the sign-off run's netlists
+and parasitics, and the model as text. On the signed-off pair of route 5 the
+bank's models pass within 3.2 ps, and the top's models pass with every
+compared arc within 0.1 ps at both corners, since they are written from the
+same flat timing: there the check shows that the model holds what flat
+timing gives (ports, corners, table reading, the anchoring above), and it
+fails on a planted 20 ps shift of one table. It does not measure an error of
+the modelling method beyond that, and it compares late figures only.

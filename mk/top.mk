@@ -192,3 +192,9 @@ top-picture:
 	$(PYTHON_EXE) tools/layout_picture.py $(TOP_RESULTS)/$(TOP_PICTURE_STAGE).def $(TOP_PICTURE) \
 	  --width $(TOP_PICTURE_WIDTH) $(if $(TOP_PICTURE_WIRES),--wires $(TOP_PICTURE_WIRES)) --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP_LEFS) \
 	  $(TOP_VIEWS)/l2f_bank.lef
+
+# The hand-off sessions of the top link the bank's model of their corner, and the manifest names the bank's
+# views as sources; each is built first if it is
+# missing. Here and not in mk/handoff.mk, which make reads before TOP_VIEWS is set.
+$(HANDOFF_CORNERS:%=$(HANDOFF_STAMPS)/l2f_top_%.sum): $(HANDOFF_STAMPS)/l2f_top_%.sum: | $(TOP_HANDOFF_BANK_VIEWS)/l2f_bank_%.lib
+$(HANDOFF_WORK)/MANIFEST: | $(TOP_HANDOFF_BANK_VIEWS)/l2f_bank.lef $(HANDOFF_CORNERS:%=$(TOP_HANDOFF_BANK_VIEWS)/l2f_bank_%.lib)
