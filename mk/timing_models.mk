@@ -3,8 +3,8 @@
 # arcs of every interface, and every arc present on both sides. The netlists and parasitics are those of
 # the sign-off runs that the targets read (TARGETS_TOP_RUN, TARGETS_BANK_RUN).
 MODEL_CHECK_WORK = build/model_check
-MODEL_BANK_SS ?= build/l2f_bank/views/l2f_bank_SS.lib
-MODEL_BANK_FF ?= build/l2f_bank/views/l2f_bank_FF.lib
+MODEL_BANK_SS ?= build/handoff/l2f_bank/l2f_bank_SS.lib
+MODEL_BANK_FF ?= build/handoff/l2f_bank/l2f_bank_FF.lib
 MODEL_TOP_SS ?= build/handoff/l2f_top/l2f_top_SS.lib
 MODEL_TOP_FF ?= build/handoff/l2f_top/l2f_top_FF.lib
 

@@ -196,11 +196,11 @@ needs = ["build/l2f_bank/results/asap7/l2f_bank/base/3_place.odb"]
 
 [[fault]]
 name = "model_shifted_arc"
-build = "tests/faults/model_shifted_arc.sh build/l2f_bank/views/l2f_bank_SS.lib build/l2f_bank/views/l2f_bank_SS.lib"
+build = "tests/faults/model_shifted_arc.sh build/handoff/l2f_bank/l2f_bank_SS.lib build/handoff/l2f_bank/l2f_bank_SS.lib"
 command = "make check-model-bank TARGETS_BANK_RUN=build/targets/extracted/l2f_bank"
 says = "more than 5.0 ps off flat timing"
 needs = [
-  "build/l2f_bank/views/l2f_bank_SS.lib", "build/l2f_bank/views/l2f_bank_FF.lib",
+  "build/handoff/l2f_bank/l2f_bank_SS.lib", "build/handoff/l2f_bank/l2f_bank_FF.lib",
   "build/targets/extracted/l2f_bank/layout/final.v", "build/targets/extracted/l2f_bank/parasitics/SS.spef",
   "build/targets/extracted/l2f_bank/parasitics/FF.spef",
 ]
