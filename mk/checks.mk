@@ -3,6 +3,7 @@ CHECKS_WORK = build/checks
 CHECKS_FAULTS = $(CHECKS_WORK)/faults
 
 .PHONY: check-reset-x check-reset-x-fault check-scan-bank check-scan-top check-scan check-scan-fault
+.PHONY: check-scan-final check-scan-final-bank check-scan-final-top
 
 check-reset-x:
 	tests/reset_x/run.sh
@@ -14,6 +15,16 @@ check-scan-top:
 	tests/scan/run.sh top
 
 check-scan: check-scan-bank check-scan-top
+
+# The scan check on the netlists that are signed off and handed off, those of each level's ECO round. Without
+# the names, run.sh takes the newest result of the base variant, where the planted scan faults are written.
+check-scan-final: check-scan-final-bank check-scan-final-top
+
+check-scan-final-bank:
+	SCAN_BANK_NETLIST=$(BANK_ECO_RESULTS)/6_final.v tests/scan/run.sh bank
+
+check-scan-final-top:
+	SCAN_BANK_NETLIST=$(BANK_ECO_RESULTS)/6_final.v SCAN_TOP_NETLIST=$(TOP_SIGNOFF_RESULTS)/6_final.v tests/scan/run.sh top
 
 # FAULTS
 # Each check is run on a planted fault and must fail with the expected message.

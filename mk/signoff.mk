@@ -23,7 +23,7 @@ signoff-top: signoff-bank
 	$(MAKE) --no-print-directory top-signoff
 
 signoff-own: signoff-top
-	$(MAKE) --no-print-directory -k check-reset-x check-scan targets
+	$(MAKE) --no-print-directory -k check-reset-x check-scan-final targets
 
 # RELEASE
 # The same builds from a clean checkout, with each level's sign-off made as a release run (--release)

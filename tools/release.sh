@@ -91,7 +91,7 @@ wait "$own_pid"
 step target_ir m target-ir TARGETS_TOP_RUN=build/targets/runs/l2f_top TARGETS_BANK_RUN=build/targets/runs/l2f_bank
 # The scan shift simulations run last, on an idle machine: beside the top's sign-off they ran past their
 # time limits in the first release run and were not judged.
-step scan_shift m -k check-scan
+step scan_shift m -k check-scan-final
 
 for level in l2f_bank l2f_top; do
   /usr/bin/python3 - "$level" <<'EOF' | tee -a "$OUT/verdicts.txt"
