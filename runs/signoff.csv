@@ -19,15 +19,15 @@ l2f_top,bench_clean_sweep_cycles,526
 l2f_top,bench_credit_to_request_cycles,2
 l2f_top,bench_flush_cycles_per_line,2
 l2f_top,bench_snoop_latency_cycles,8
-l2f_top,cell_area_um2,4046.12
+l2f_top,cell_area_um2,4042.96
 l2f_top,core_area_um2,108335
 l2f_top,die_area_um2,109849
 l2f_top,excepted_endpoints,0
 l2f_top,exceptions,2
-l2f_top,hold_slack_ns,0.005234
+l2f_top,hold_slack_ns,0.005683
 l2f_top,period_ns,0.941
-l2f_top,power_mw,198.026
-l2f_top,setup_slack_ns,0.008101
+l2f_top,power_mw,198.004
+l2f_top,setup_slack_ns,0.006436
 l2f_top,synth_cells,25342
 l2f_top,timed_endpoints,15804
-l2f_top,wire_length_um,363983
+l2f_top,wire_length_um,361818
