@@ -82,7 +82,7 @@ cell reads and the 41 response and writeback bits that the design drives as
 
 .. BEGIN PORT TABLE (written by tools/port_table.py)
 
-.. list-table:: Ports of ``l2f_top`` (written by ``tools/port_table.py`` from rtl/l2f_top.sv, constraints/l2f_top_func.sdc, constraints/l2f_top_shift.sdc and flow/l2f_top/pins.tcl, slack from flat timing of the ECO round of ``l2f_top_route_5``)
+.. list-table:: Ports of ``l2f_top`` (written by ``tools/port_table.py`` from rtl/l2f_top.sv, constraints/l2f_top_func.sdc, constraints/l2f_top_shift.sdc and flow/l2f_top/pins.tcl, slack from flat timing of ``l2f_top_release_1_0_run_2`` after its ECO round, with the eight banks of the same build)
    :header-rows: 1
 
    * - port
@@ -113,7 +113,7 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +33.3 ps
+     - +56.2 ps
      - +37.1 ps
    * - ``req0_valid``
      - in
@@ -123,8 +123,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +212.9 ps
-     - +39.0 ps
+     - +232.9 ps
+     - +24.8 ps
    * - ``req0_ready``
      - out
      - 1
@@ -133,8 +133,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +233.8 ps
-     - +136.5 ps
+     - +217.5 ps
+     - +145.9 ps
    * - ``req0_data[63:0]``
      - in
      - 64
@@ -143,8 +143,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +104.9 ps on bit 0, bits 56:48 not read
-     - +27.3 ps on bit 57, bits 56:48 not read
+     - +123.6 ps on bit 0, bits 56:48 not read
+     - +7.4 ps on bit 46, bits 56:48 not read
    * - ``req0_rsp_valid``
      - out
      - 1
@@ -153,8 +153,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +285.1 ps
-     - +110.5 ps
+     - +259.8 ps
+     - +126.4 ps
    * - ``req0_rsp_data[47:0]``
      - out
      - 48
@@ -163,8 +163,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +240.2 ps on bit 3, bits 35:30 constant
-     - +51.8 ps on bit 23, bits 35:30 constant
+     - +209.6 ps on bit 0, bits 35:30 constant
+     - +60.2 ps on bit 15, bits 35:30 constant
    * - ``req1_valid``
      - in
      - 1
@@ -173,8 +173,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +129.5 ps
-     - +84.6 ps
+     - +148.6 ps
+     - +64.3 ps
    * - ``req1_ready``
      - out
      - 1
@@ -183,8 +183,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +246.9 ps
-     - +128.4 ps
+     - +313.2 ps
+     - +98.4 ps
    * - ``req1_data[63:0]``
      - in
      - 64
@@ -193,8 +193,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +51.4 ps on bit 57, bits 56:48, 39:34 not read
-     - +20.0 ps on bit 30, bits 56:48, 39:34 not read
+     - +103.1 ps on bit 57, bits 56:48, 39:34 not read
+     - +5.3 ps on bit 44, bits 56:48, 39:34 not read
    * - ``req1_rsp_valid``
      - out
      - 1
@@ -203,8 +203,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +332.9 ps
-     - +92.6 ps
+     - +290.9 ps
+     - +118.5 ps
    * - ``req1_rsp_data[47:0]``
      - out
      - 48
@@ -213,8 +213,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +232.5 ps on bit 47, bits 35:8 constant
-     - +89.0 ps on bit 40, bits 35:8 constant
+     - +204.2 ps on bit 47, bits 35:8 constant
+     - +102.6 ps on bit 36, bits 35:8 constant
    * - ``snp_valid``
      - in
      - 1
@@ -223,8 +223,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +181.4 ps
-     - +27.9 ps
+     - +178.0 ps
+     - +20.6 ps
    * - ``snp_ready``
      - out
      - 1
@@ -233,8 +233,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +293.7 ps
-     - +61.1 ps
+     - +296.9 ps
+     - +59.3 ps
    * - ``snp_data[55:0]``
      - in
      - 56
@@ -243,8 +243,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +64.4 ps on bit 2, bits 51:34 not read
-     - +18.3 ps on bit 23, bits 51:34 not read
+     - +93.7 ps on bit 2, bits 51:34 not read
+     - +8.0 ps on bit 5, bits 51:34 not read
    * - ``snp_rsp_valid``
      - out
      - 1
@@ -253,8 +253,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +266.4 ps
-     - +75.4 ps
+     - +282.7 ps
+     - +67.1 ps
    * - ``snp_rsp_data[7:0]``
      - out
      - 8
@@ -263,8 +263,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +112.6 ps on bit 1
-     - +70.9 ps on bit 2
+     - +115.7 ps on bit 1
+     - +73.1 ps on bit 2
    * - ``wb_valid``
      - out
      - 1
@@ -273,8 +273,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 424 ps
      - 487 ps
      - 2.0 ns
-     - +367.0 ps
-     - +51.5 ps
+     - +334.3 ps
+     - +71.3 ps
    * - ``wb_data[47:0]``
      - out
      - 48
@@ -283,8 +283,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 424 ps
      - 487 ps
      - 2.0 ns
-     - +218.5 ps on bit 2, bits 47:41 constant
-     - +51.0 ps on bit 22, bits 47:41 constant
+     - +221.2 ps on bit 0, bits 47:41 constant
+     - +67.2 ps on bit 38, bits 47:41 constant
    * - ``wb_credit``
      - in
      - 1
@@ -293,8 +293,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 424 ps
      - 487 ps
      - 2.0 ns
-     - +108.7 ps
-     - +98.7 ps
+     - +101.5 ps
+     - +106.2 ps
    * - ``scan_en``
      - in
      - 1
@@ -313,8 +313,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +188.1 ps on bit 1
-     - +27.5 ps on bit 4
+     - +176.6 ps on bit 5
+     - +12.8 ps on bit 9
    * - ``scan_in[7:6, 3:2]``
      - in
      - 4
@@ -323,8 +323,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +67.7 ps on bit 2
-     - +52.8 ps on bit 7
+     - +72.1 ps on bit 2
+     - +52.7 ps on bit 3
    * - ``scan_out[9:8, 5:4, 1:0]``
      - out
      - 6
@@ -333,8 +333,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +139.3 ps on bit 8
-     - +29.1 ps on bit 1
+     - +115.2 ps on bit 8
+     - +40.3 ps on bit 4
    * - ``scan_out[7:6, 3:2]``
      - out
      - 4
@@ -343,8 +343,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +303.7 ps on bit 6
-     - +99.5 ps on bit 2
+     - +303.2 ps on bit 3
+     - +101.5 ps on bit 7
 
 .. END PORT TABLE
 
