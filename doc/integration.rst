@@ -8,12 +8,11 @@ Every output leaves from a register. The port formats and the outcome of
 every request are in "Mikeno-L2F interface". This note gives what the chip
 needs to place the block, clock it, feed it, reset it and test it.
 
-Both levels are signed off on the current RTL (12 victim queue entries):
-``SIGNOFF PASS`` for ``l2f_bank`` and ``l2f_top`` in full runs with
-``--record`` on one commit. The block is not released: a clean rebuild gave
-the same bank, but its top misses the clock slew limit, and the top's timing
-models are off flat timing by more than the 5 ps that we check (see
-`Hand-off views`_). Every figure below names the run that gave it,
+This is release 1.0, at 12 victim queue entries. A clean build of both
+levels gives ``SIGNOFF PASS`` for ``l2f_bank`` and ``l2f_top`` as release
+runs, and the project's own checks pass on it (release 1.0 run records).
+The hand-off views in ``views/`` come from that build. Every figure below
+names the run that gave it,
 and the runs are recorded in ``runs/``. A figure that rests on the bank's
 abstract views or on the SRAM's typical-only model is marked as an estimate.
 
@@ -23,14 +22,19 @@ abstract views or on the SRAM's typical-only model is marked as an estimate.
    * - run
      - level
      - state
+   * - ``l2f_top_release_1_0_run_2``
+     - top, 12 entries
+     - release 1.0: clean build on the bank's in-context models, signed off
+       after its ECO round with setup +6.4 ps at SS; flat timing of both
+       levels +6.4 ps at SS and hold +5.3 ps at FF
    * - ``l2f_bank_route_5``
      - bank, 12 entries
      - signed off after three ECO rounds: setup +7.8 ps at SS, hold +9.8 ps
-       at FF
+       at FF; the clean build of release 1.0 gives it byte for byte
    * - ``l2f_top_route_5``
      - top, 12 entries
-     - signed off after its ECO round: setup +8.1 ps at SS; flat timing of
-       both levels +7.8 ps at SS and hold +5.1 ps at FF
+     - first sign-off, after its ECO round: setup +8.1 ps at SS; flat timing
+       of both levels +7.8 ps at SS and hold +5.1 ps at FF
    * - ``l2f_top_route_4``
      - top, 12 entries
      - trial through routing on views of the bank of ``l2f_bank_route_3``,
@@ -68,8 +72,9 @@ cycle after it and 30 ps of setup uncertainty. The minimum delay of every
 port is 0 for hold, with 10 ps of hold uncertainty. Every input is driven by
 a ``BUFx2_ASAP7_75t_L`` and every output loaded with 4 fF.
 
-The slack columns come from flat timing of the signed-off top, the ECO round
-of ``l2f_top_route_5``, with the eight banks of ``l2f_bank_route_5``. Each
+The slack columns come from flat timing of the released top,
+``l2f_top_release_1_0_run_2`` after its ECO round, with the eight banks of
+the same build. Each
 level is read with its final netlist and one extraction of its final
 database, which serves both corners, so the FF figures carry the same wire
 RC as the SS figures. Setup is timed at SS and hold at FF, in func with
@@ -408,10 +413,23 @@ it.
      - 55.3 ps
      - same
      - ECO round of ``l2f_top_route_5``
+   * - SS
+     - 406.5 to 490.8 ps
+     - 84.3 ps
+     - flat clock report over all 26,411 flop and SRAM clock pins with
+       extracted wires, 12 entries, the pick registers' 35 ps of useful skew
+       included (estimate for the SRAM pins)
+     - ``l2f_top_release_1_0_run_2`` after its ECO round
+   * - FF
+     - 257.9 to 322.1 ps
+     - 64.3 ps
+     - same
+     - ``l2f_top_release_1_0_run_2`` after its ECO round
 
 The limits are 595 ps of insertion to any flop or SRAM clock pin and 100 ps
-of skew across the whole block. The last two rows are the signed-off pair
-(``make clock-report``).
+of skew across the whole block. The last two rows are the released block
+(``make clock-report``), and the latest pin at both corners is the pick
+register ``u_wb_buffer/oldest_q[4]``.
 
 The cluster clock controller must give:
 
@@ -655,9 +673,10 @@ lines and ``VDD`` has a fifth fewer feed points.
      - 0.33%
      - ``l2f_bank_route_5`` (estimate: SRAMs at 2.0 mW)
    * - top
-     - 1.00%
-     - 1.14%
-     - ``l2f_top_route_5`` after its ECO round (estimate: SRAMs at 2.0 mW)
+     - 1.18%
+     - 1.40%
+     - ``l2f_top_release_1_0_run_2`` after its ECO round (estimate: SRAMs at
+       2.0 mW); 1.00% and 1.14% on ``l2f_top_route_5``
    * - top grid of route 2 with one bump pair over each bank, banks only
      - 21.7%
      - 30.7%
@@ -687,7 +706,7 @@ Power
      - the block's figure less the eight banks
    * - block
      - 198.0 mW (estimate)
-     - sign-off of ``l2f_top_route_5`` after its ECO round,
+     - sign-off of ``l2f_top_release_1_0_run_2`` after its ECO round,
        ``runs/signoff.csv``
 
 The bank's sign-off runs the top-level bench with the bank as ``u_bank0`` and
@@ -735,7 +754,9 @@ enables every clock gate.
 
 The lengths were counted by the chain trace of ``tests/scan/scan_chains.py``
 on the globally placed top and bank of ``l2f_top_place_8`` (commit c453303),
-and the flow's own stitch reports the same. The bank's 2,861 flops are every
+and the flow's own stitch reports the same. The scan shift simulation
+(``make check-scan-final``) shifted every chain at these lengths through
+the final netlists of ``l2f_top_release_1_0_run_2``. The bank's 2,861 flops are every
 flop of its netlist, the top's 3,491 flops are split as 16 chain ends and
 two halves, and spare flops are on no chain. No chain inverts, so
 ``scan_out[n]`` repeats ``scan_in[n]`` a chain length later. A full load
@@ -745,8 +766,8 @@ Shift timing comes from the shift SDCs. The clock is 10 ns, and every port
 has 2.0 ns outside the block in both directions, so ``scan_in`` must be valid
 by 2.0 ns after the shift edge, and ``scan_out`` settles at least 2.0 ns
 before the next one. The minimum delay is 0 for hold. Flat timing of the
-signed-off pair (ECO round of ``l2f_top_route_5``) meets shift setup by
-7.47 ns at SS and shift hold by 5.1 ps at FF.
+released block (``l2f_top_release_1_0_run_2`` after its ECO round) meets
+shift setup by 7.49 ns at SS and shift hold by 5.7 ps at FF.
 
 ``scan_en`` must be 0 in function and 1 in shift. Both SDCs hold it constant
 by case analysis, so no sign-off check times its own edges, and its
@@ -904,11 +925,11 @@ settings. Two corrections are made to what ``write_timing_model`` gives:
   the pin's own capacitance, it equals flat timing at that load. The command
   takes each output's arrival with the SDC's load and adds the driver's delay
   over the table's load on top (11.6 ps too late at SS on ``snp_rsp_data[7]``
-  on the signed-off pair), and its lumped driver leaves out the resistance of
-  a long last wire (8.7 ps too early at FF on ``scan_out[8]`` with the load
-  left out). Around 4 fF the tables keep the driver's own slope, which leaves
-  out that wire; the ports with long last wires are ``scan_out[8]`` and
-  ``wb_data[0]``.
+  of ``l2f_top_route_5``), and its lumped driver leaves out the resistance of
+  a long last wire (8.7 ps too early at FF on ``scan_out[8]`` of that route
+  with the load left out). Around 4 fF the tables keep the driver's own
+  slope, which leaves out that wire; on route 5 the ports with long last
+  wires were ``scan_out[8]`` and ``wb_data[0]``.
 - ``VDD`` and ``VSS`` are added as pins without arcs, as in the abstract.
 
 Every input pin carries a ``max_transition`` of the slew limit that its level
@@ -919,8 +940,8 @@ filler cells, which the other leaves out.
 
 The models give one clock-to-output table per arc, the late one:
 ``write_timing_model`` writes no early tables. At the top, flat timing's
-earliest arrivals at the outputs lie up to 33.0 ps under the model at SS and
-19.8 ps at FF (signed-off pair), so the chip must time hold into its own
+earliest arrivals at the outputs lie up to 35.5 ps under the model at SS and
+21.1 ps at FF (``l2f_top_release_1_0_run_2``), so the chip must time hold into its own
 registers from these ports with that margin, or from the hand-off netlists
 and SPEF.
 
@@ -933,19 +954,19 @@ chip's timing runs need that file or the budgets written out.
 hand-off file and of the databases and bank views that they came from. It
 refuses when a source was named on the command line, as for a trial. The
 GDS, SPEF, DEF and netlists are built and not committed. The committed views
-and manifest come from the signed-off databases (``l2f_bank_route_5`` and
-the ECO round of ``l2f_top_route_5``). A clean rebuild gave the bank's views
-byte for byte and the top's LEF unchanged; its top is not signed off (see
-the release 1.0 run record).
+and manifest come from the clean build of release 1.0
+(``l2f_top_release_1_0_run_2`` after its ECO round, with the bank of
+``l2f_bank_route_5``, which that build gives byte for byte). The top's LEF
+is the same as route 5's, and its Liberty models are that build's.
 
 We check each level's models against flat timing of the level with its
 parasitics (``make check-model``): for the worst five arcs of each interface,
 and for the shortest and longest clock-tree paths, model and flat timing must
 agree within 5 ps at SS and FF. The check reads the sign-off run's netlists
-and parasitics, and the model as text. On the signed-off pair of route 5 the
-bank's models pass within 3.2 ps, and the top's models pass with every
-compared arc within 0.1 ps at both corners, since they are written from the
-same flat timing: there the check shows that the model holds what flat
+and parasitics, and the model as text. On the release build the bank's
+models pass within 3.2 ps at SS and 2.5 ps at FF, and the top's models pass
+with every compared arc within 0.1 ps at both corners (within 0.1 ps on
+route 5 as well), since they are written from the same flat timing: there the check shows that the model holds what flat
 timing gives (ports, corners, table reading, the anchoring above), and it
 fails on a planted 20 ps shift of one table. It does not measure an error of
 the modelling method beyond that, and it compares late figures only.
