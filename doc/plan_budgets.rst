@@ -246,8 +246,11 @@ early and late, and 41.6 ps of skew inside the bank. The plan's estimate of
 378 ps of the 595 ps cap for its root buffer, trunk, H-tree and tap, against
 the plan's estimate of about 320 ps.
 
-The timing views for the top carry the bank's tree from a pin with an ideal
-edge and no derate, as the top's own tree and derates are added there: 99.9
-to 144.8 ps at SS, 73.9 to 104.6 ps at TT and 59.1 to 81.6 ps at FF (the
-views' shortest and longest clock tree paths). The SRAM figures rest on the
+The bank's own timing views carry its tree from a pin with an ideal edge and
+no derate, as the top's own tree and derates are added there: 99.9 to
+144.8 ps at SS, 73.9 to 104.6 ps at TT and 59.1 to 81.6 ps at FF (the
+views' shortest and longest clock tree paths). The top's flow and sign-off
+read the same models written with the slew that the top's tree gives at the
+bank's first clock buffer (32, 27 and 23 ps at SS, TT and FF), which makes
+every arc from ``clk`` about 10 ps later at SS. The SRAM figures rest on the
 SRAM's typical-only model.
