@@ -275,3 +275,6 @@ Not run
   (its record run). The committed record keeps the signed-off figures of
   f84b3a9, since the clean top is not signed off, and the committed views
   keep the signed-off databases' models.
+
+The second release run, with the top on the bank's in-context models, is recorded in
+``runs/release_1_0_run_2.rst``.
