@@ -115,7 +115,7 @@ installs the Debian packages it uses.
 | `make bank-abstract` | the bank's own LEF and Liberty views, one corner a session, with an ideal edge at `clk`; the top's flow and sign-off read models written the same way with the clock slew of the top's tree at the bank's first buffer (`build/l2f_bank/views_context`) |
 | `make bank-signoff`, `make top-signoff` | the `signoff` command on each level |
 | `make check-floorplan` | floorplan and scan targets of the placed bank |
-| `make check-reset-x`, `make check-scan` | four-state reset check, scan shift through every chain |
+| `make check-reset-x`, `make check-scan-final` | four-state reset check, scan shift through every chain of each level's ECO-round netlist (`make check-scan` takes the newest netlist of the base variant) |
 | `make targets` | flat timing, clock report and the other targets that the sign-off command does not measure |
 | `make check-model` | each level's Liberty models at SS and FF against flat timing of the level with its parasitics (`check-model-bank`, `check-model-top` for one level) |
 | `make bank-clock-slew` | the clock slew and arrival at each bank's first clock buffer from flat timing at SS and FF, a reading that the bank's in-context models for the top are written with |
