@@ -438,9 +438,11 @@ The cluster clock controller must give:
   (hold) that the block's SDCs take;
 - an edge at our pin early enough that the chip's registers at the other end
   of each port see it when our registers do. The port budgets count from the
-  block's mean register arrival, which lies near the middle of the spread
-  above: about 516 ps at SS and 351 ps at FF on ``l2f_top_route_4``
-  (estimates). Any difference counts against the port budgets;
+  mean clock arrival that the SDC takes. Sign-off's port skew check reads the
+  449 port registers of the released build at a mean of 405.2 ps at SS,
+  315.7 ps at TT and 265.2 ps at FF, each within 20.3 ps of it (sign-off of
+  ``l2f_top_release_1_0_run_2``). Any difference counts against the port
+  budgets;
 - a driver at least as strong as ``BUFx2_ASAP7_75t_L``, which the SDCs take
   on every input.
 
