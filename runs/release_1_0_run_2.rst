@@ -242,11 +242,87 @@ verdict lines read the report of the bank's second run:
 Not run
 -------
 
-- The run was not unattended: the bank's release run and the scan check
+- This run was not unattended: the bank's release run and the scan check
   were repeated by hand after the two fixes, in the same clone and on the
-  same build. A third ``make release``, from a clean clone of 85509a6,
-  which holds both fixes and this build's views and record, was started to
-  show the run through unattended.
+  same build. The run below, on 85509a6, was.
 - The port table of the integration notes was regenerated from this
   build (``make port-slack``, ``make port-table``); the other figures of the
   integration notes that name route 5 were not all measured again.
+
+Unattended run on 85509a6
+-------------------------
+
+Commit 85509a6 holds both fixes and the views and record of the build
+above. We cloned it into another empty folder and ran ``make release``
+there, untouched, with the lock folder beside the clone so that the
+``lock`` check of both levels could run. It ended with exit 0 after
+2 h 54 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start (UTC)
+     - end
+     - exit
+   * - ``bank_build``
+     - 15:31
+     - 16:27
+     - 0
+   * - ``views_bank``
+     - 16:27
+     - 16:27
+     - 0
+   * - ``bank_record``
+     - 16:27
+     - 16:34
+     - 0
+   * - ``bank_signoff``
+     - 16:34
+     - 16:49
+     - 0
+   * - ``top_build``
+     - 16:27
+     - 17:42
+     - 0
+   * - ``views_top``
+     - 17:42
+     - 17:42
+     - 0
+   * - ``top_record``
+     - 17:42
+     - 17:49
+     - 0
+   * - ``own_checks``
+     - 17:49
+     - 18:05
+     - 0
+   * - ``top_signoff``
+     - 17:49
+     - 18:22
+     - 0
+   * - ``target_ir``
+     - 18:22
+     - 18:22
+     - 0
+   * - ``scan_shift``
+     - 18:22
+     - 18:26
+     - 0
+
+.. code-block:: text
+
+   l2f_bank: SIGNOFF PASS, release True, 34 checks
+   l2f_top: SIGNOFF PASS, release True, 34 checks
+
+The top's final databases came out as in the build above, before and after
+its ECO round, byte for byte, and ``views_changed.txt`` is empty: the
+hand-off LEF and Liberty of both levels equal the committed ones. The hand-off netlists, DEF and SDC
+have the sums of ``views/MANIFEST``. The GDS and SPEF files differ from it:
+the SPEF in the date line that each carries, the GDS in 1,428 bytes that we
+take to be its structures' dates but have not traced. The bank's
+ECO-round database has the same size as the build above's but differs in
+915 bytes, from its routing database on, while its hand-off LEF, Liberty
+and netlists are the same; that difference has not been traced either. The
+recorded checks gave the figures of ``runs/signoff.csv``, which the release runs compared
+with their record and passed.

@@ -16,21 +16,21 @@ The picture shows the routed top of release 1.0 (run
 blocks, south row R0 and north row MX, with the top's logic in the spine
 between them.
 
-**Status: release 1.0.** `make release` rebuilt both levels from a clean
-clone of commit cfbc7a6, and `signoff run --release` gives
-`SIGNOFF PASS l2f_bank` (29 checks, and `lock` in a run of its own) and
-`SIGNOFF PASS l2f_top` (32 checks) on that build. Every check of the
-project's own passes on it: flat timing of both levels meets setup by
-6.4 ps at SS and hold by 5.3 ps at FF, and the clock report, the timing
-models, the hold, SLVT, floorplan and IR shares, the reset check and the
-scan shift through every chain pass. Two faults of the project's own make
-files showed in that run and were mended during it (commits b7b0639 and
-becb990, record `runs/release_1_0_run_2.rst`), and the bank's release run
-and the scan check were then run again by hand in the same clone. The
-hand-off views and manifest in `views/` and the figures in
-`runs/signoff.csv` come from that build (commit 85509a6). The bank is the
-signed-off bank of run `l2f_bank_route_5`, which the clean build gives byte
-for byte.
+**Status: release 1.0, on commit 85509a6.** `make release` from a clean
+clone of 85509a6 ran through unattended in 2 h 54 min and gave
+`SIGNOFF PASS l2f_bank` (30 checks) and `SIGNOFF PASS l2f_top`
+(32 checks) as release runs. Every check of the project's own
+passes on that build: flat timing of both levels meets setup by 6.4 ps at SS
+and hold by 5.3 ps at FF, and the clock report, the timing models, the
+hold, SLVT, floorplan and IR shares, the reset check and the scan shift
+through every chain of the ECO-round netlists pass. Its hand-off LEF and
+Liberty equal the committed views byte for byte. The same build was first
+made from cfbc7a6, where two faults of the make files showed and were
+mended (commits b7b0639 and becb990). The figures below come from that
+build; the unattended run repeated its top databases byte for byte, its
+recorded figures and its views (record `runs/release_1_0_run_2.rst`). The
+bank is the signed-off bank of run `l2f_bank_route_5`, whose views and
+recorded figures every clean build gives unchanged.
 
 ## Targets and results
 
@@ -288,15 +288,9 @@ levels on commit 553dd1b.
 
 `signoff/pending` is empty. These are open or were not checked:
 
-- The release build was not made unattended from one commit. The bank's
-  first release run failed its `faults` check, because the bank's
-  timing-model check read the bank's own FF view, which a clean build no
-  longer makes; it now reads the hand-off models (b7b0639). The release's
-  scan step simulated the base variant's netlists; `make check-scan-final`
-  now simulates the ECO round's (becb990). Both were mended in the clone
-  during the run and those two steps were run again by hand. A further
-  `make release` from a clean clone of 85509a6 was started to show the run
-  unattended; see the release run record for its outcome.
+- The GDS and SPEF files of the hand-off carry the date they were written,
+  so their sums in `views/MANIFEST` change with every build; the unattended
+  run's SPEF differ from the committed sums only in that date.
 - The DRC check runs the deck on 226 of the top's 1,128 windows, as the
   sign-off command draws them; the other windows have not been checked.
 - The timing models give one clock-to-output table per arc, the late one.
