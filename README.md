@@ -63,8 +63,8 @@ eight banks of the same build.
 | clean sweep | at most 544 cycles | 526 | bench `test=clean_sweep` |
 | snoop latency, farthest bank | at most 9 cycles | 8 | bench `test=snoop_latency` |
 | credit to request | at most 2 cycles | 2 | bench `test=credit` |
-| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS as a release run, 29 checks, `lock` passed alone; figures recorded in `runs/signoff.csv` | release build (`l2f_bank_route_5`) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS as a release run, 32 checks, DRC on 226 of the 1,128 windows; power 198.0 mW at the bench's workload; figures recorded in `runs/signoff.csv` | release build |
+| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS as a release run, 30 checks; figures recorded in `runs/signoff.csv` | unattended release run on 85509a6 (`l2f_bank_route_5`) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS as a release run, 32 checks, DRC on 226 of the 1,128 windows; power 198.0 mW at the bench's workload; figures recorded in `runs/signoff.csv` | release build, and again in the unattended release run on 85509a6 |
 
 The bench figures come from the release runs of both levels, with 12 victim
 queue entries, and CI gives the same four. The top's own logic is above its
