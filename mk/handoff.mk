@@ -28,10 +28,12 @@ HANDOFF_SOURCES = $(TOP_HANDOFF_ODB) $(TOP_HANDOFF_GDS) $(TOP_HANDOFF_BANK_VIEWS
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_SPEF_CORNERS = SS FF
 HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/,l2f_top.gds l2f_top.lef $(HANDOFF_CORNERS:%=l2f_top_%.lib) \
+  $(HANDOFF_CORNERS:%=l2f_top_%_early.lib) \
   $(HANDOFF_SPEF_CORNERS:%=l2f_top_%.spef) l2f_top.v l2f_top_pg.v l2f_top.def l2f_top_func.sdc l2f_top_shift.sdc)
 HANDOFF_BANK_FILES = $(addprefix $(HANDOFF_BANK)/,l2f_bank.gds l2f_bank.lef $(HANDOFF_CORNERS:%=l2f_bank_%.lib) \
   $(HANDOFF_SPEF_CORNERS:%=l2f_bank_%.spef) l2f_bank.v l2f_bank_pg.v)
 HANDOFF_COMMIT_FILES = $(HANDOFF_TOP)/l2f_top.lef $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%.lib) \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%_early.lib) \
   $(HANDOFF_BANK)/l2f_bank.lef $(HANDOFF_CORNERS:%=$(HANDOFF_BANK)/l2f_bank_%.lib)
 
 HANDOFF_VIEW_SCRIPTS = flow/lib/write_views.tcl flow/lib/model_pin_slew.tcl flow/lib/cut_resistance.tcl flow/lib/file_note.tcl
@@ -62,7 +64,8 @@ handoff-bank: $(HANDOFF_BANK_FILES)
 # the libraries of that corner and the bank's model of that corner. The corner's timing model is then
 # written by OpenSTA from flat timing of both levels: the top's netlist and the bank's, with the
 # parasitics that each level's session wrote (flow/lib/write_flat_model.tcl). The top's inputs carry the
-# SDC's one slew limit.
+# SDC's one slew limit. The same session writes the model's early copy, whose clock-to-output tables hold
+# the earliest arrival, for hold at the level above.
 HANDOFF_TOP_CORNER_LIBS = SS=WC_NLDM_LIB_FILES TT=TC_NLDM_LIB_FILES FF=BC_NLDM_LIB_FILES
 HANDOFF_TOP_PIN_SLEW = 150
 HANDOFF_TOP_SETTINGS = $(call handoff_corner_libs,$*,$(HANDOFF_TOP_CORNER_LIBS))
@@ -94,10 +97,14 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%.lib): $(HANDOFF_TOP)/l2f_top_%.lib:
 	MODEL_CORNER=$* MODEL_TOP_NETLIST=$(HANDOFF_TOP)/l2f_top.v MODEL_BANK_NETLIST=$(HANDOFF_BANK)/l2f_bank.v \
 	  MODEL_TOP_SPEF=$(call handoff_spef,l2f_top,$*) MODEL_BANK_SPEF=$(call handoff_spef,l2f_bank,$*) \
 	  MODEL_SDC=constraints/l2f_top_func.sdc MODEL_NAME=l2f_top_$* MODEL_LIB=$@ \
+	  MODEL_EARLY_LIB=$(HANDOFF_TOP)/l2f_top_$*_early.lib \
 	  MODEL_PIN_SLEW=$(HANDOFF_TOP_PIN_SLEW) \
 	  MODEL_SOURCE_NAME="$(HANDOFF_TOP)/l2f_top.v and $(HANDOFF_BANK)/l2f_bank.v with their $* parasitics" \
 	  $(TARGETS_STA) -threads $(HANDOFF_CORES) flow/lib/write_flat_model.tcl > $(HANDOFF_LOGS)/l2f_top_$*_model.log 2>&1 \
 	  || { tail -20 $(HANDOFF_LOGS)/l2f_top_$*_model.log; rm -f $@; exit 1; }
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%_early.lib): $(HANDOFF_TOP)/l2f_top_%_early.lib: $(HANDOFF_TOP)/l2f_top_%.lib
+	@test $@ -nt $< || { echo "error: $@ was not written with $<"; rm -f $<; exit 1; }
 
 $(HANDOFF_TOP)/l2f_top.lef: $(HANDOFF_SESSIONS)/l2f_top_SS.done
 $(HANDOFF_SPEF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%.spef): $(HANDOFF_TOP)/l2f_top_%.spef: $(HANDOFF_SESSIONS)/l2f_top_%.done

@@ -1,41 +1,46 @@
 # TIMING MODELS AGAINST FLAT TIMING
 # Each level's Liberty models at SS and FF, against flat timing of the level with its parasitics: the worst
-# arcs of every interface, and every arc present on both sides. The netlists and parasitics are those of
-# the sign-off runs that the targets read (TARGETS_TOP_RUN, TARGETS_BANK_RUN).
+# arcs of every interface, and every arc present on both sides. The top's early copies are held to the
+# earliest clock-to-output times. The netlists and parasitics are those of the sign-off runs that the
+# targets read (TARGETS_TOP_RUN, TARGETS_BANK_RUN).
 MODEL_CHECK_WORK = build/model_check
 MODEL_BANK_SS ?= build/handoff/l2f_bank/l2f_bank_SS.lib
 MODEL_BANK_FF ?= build/handoff/l2f_bank/l2f_bank_FF.lib
 MODEL_TOP_SS ?= build/handoff/l2f_top/l2f_top_SS.lib
 MODEL_TOP_FF ?= build/handoff/l2f_top/l2f_top_FF.lib
+MODEL_TOP_SS_EARLY ?= build/handoff/l2f_top/l2f_top_SS_early.lib
+MODEL_TOP_FF_EARLY ?= build/handoff/l2f_top/l2f_top_FF_early.lib
 
 .PHONY: check-model check-model-bank check-model-top check-model-fault
 
 check-model:
 	@$(MAKE) --no-print-directory -k check-model-bank check-model-top
 
-# $(1) level, $(2) model at SS, $(3) model at FF. Both corners run side by side, and each log keeps every
-# arc compared.
+# $(1) level, $(2) list of SESSION:SIDE:MODEL, where SESSION is CORNER or CORNER_early. The sessions run side
+# by side, and each log keeps every arc compared.
 define model_sessions
 	@mkdir -p $(MODEL_CHECK_WORK) && rm -f $(MODEL_CHECK_WORK)/$(1)_*.status
-	@for session in SS:$(2) FF:$(3); do \
-	  corner=$${session%%:*}; \
-	  ( MODEL_LEVEL=$(1) MODEL_CORNER=$$corner MODEL_LIB=$${session#*:} MODEL_REPORTS=$(MODEL_CHECK_WORK) \
-	    TARGETS_TOP_RUN=$(TARGETS_TOP_RUN) TARGETS_BANK_RUN=$(TARGETS_BANK_RUN) \
-	    $(TARGETS_STA) tools/targets/timing_model_check.tcl > $(MODEL_CHECK_WORK)/$(1)_$$corner.log 2>&1; \
-	    echo $$? > $(MODEL_CHECK_WORK)/$(1)_$$corner.status ) & \
+	@for entry in $(2); do \
+	  session=$${entry%%:*}; rest=$${entry#*:}; \
+	  ( MODEL_LEVEL=$(1) MODEL_CORNER=$${session%_early} MODEL_SIDE=$${rest%%:*} MODEL_LIB=$${rest#*:} \
+	    MODEL_REPORTS=$(MODEL_CHECK_WORK) TARGETS_TOP_RUN=$(TARGETS_TOP_RUN) TARGETS_BANK_RUN=$(TARGETS_BANK_RUN) \
+	    $(TARGETS_STA) tools/targets/timing_model_check.tcl > $(MODEL_CHECK_WORK)/$(1)_$$session.log 2>&1; \
+	    echo $$? > $(MODEL_CHECK_WORK)/$(1)_$$session.status ) & \
 	done; wait
-	@status=0; for corner in SS FF; do \
-	  grep -E '^(PASS|FAIL|MODEL CHECK)' $(MODEL_CHECK_WORK)/$(1)_$$corner.log; \
-	  [ "$$(cat $(MODEL_CHECK_WORK)/$(1)_$$corner.status)" = 0 ] || status=1; \
+	@status=0; for entry in $(2); do \
+	  session=$${entry%%:*}; \
+	  grep -E '^(PASS|FAIL|MODEL CHECK)' $(MODEL_CHECK_WORK)/$(1)_$$session.log; \
+	  [ "$$(cat $(MODEL_CHECK_WORK)/$(1)_$$session.status)" = 0 ] || status=1; \
 	done; \
-	echo "arcs compared: $(MODEL_CHECK_WORK)/$(1)_SS.log and $(1)_FF.log"; exit $$status
+	echo "arcs compared: $(MODEL_CHECK_WORK)/$(1)_*.log"; exit $$status
 endef
 
 check-model-bank:
-	$(call model_sessions,l2f_bank,$(MODEL_BANK_SS),$(MODEL_BANK_FF))
+	$(call model_sessions,l2f_bank,SS:late:$(MODEL_BANK_SS) FF:late:$(MODEL_BANK_FF))
 
 check-model-top:
-	$(call model_sessions,l2f_top,$(MODEL_TOP_SS),$(MODEL_TOP_FF))
+	$(call model_sessions,l2f_top,SS:late:$(MODEL_TOP_SS) FF:late:$(MODEL_TOP_FF) \
+	  SS_early:early:$(MODEL_TOP_SS_EARLY) FF_early:early:$(MODEL_TOP_FF_EARLY))
 
 # FAULT
 # The bank's SS model with its slowest clock-to-output table 20 ps late

@@ -164,6 +164,21 @@ says = "more than 5.0 ps off flat timing"
 release = true
 needs = [
   "build/handoff/l2f_top/l2f_top_SS.lib", "build/handoff/l2f_top/l2f_top_FF.lib",
+  "build/handoff/l2f_top/l2f_top_SS_early.lib", "build/handoff/l2f_top/l2f_top_FF_early.lib",
+  "build/targets/extracted/l2f_top/layout/final.v", "build/targets/extracted/l2f_top/parasitics/SS.spef",
+  "build/targets/extracted/l2f_top/parasitics/FF.spef", "build/targets/extracted/l2f_bank/layout/final.v",
+  "build/targets/extracted/l2f_bank/parasitics/SS.spef", "build/targets/extracted/l2f_bank/parasitics/FF.spef",
+]
+
+[[fault]]
+name = "model_early_shifted_arc"
+build = "tests/faults/model_shifted_arc.sh build/handoff/l2f_top/l2f_top_SS_early.lib build/handoff/l2f_top/l2f_top_SS_early.lib --earliest"
+command = "make check-model-top TARGETS_TOP_RUN=build/targets/extracted/l2f_top TARGETS_BANK_RUN=build/targets/extracted/l2f_bank"
+says = "clock to output (early), SS: 1 of"
+release = true
+needs = [
+  "build/handoff/l2f_top/l2f_top_SS.lib", "build/handoff/l2f_top/l2f_top_FF.lib",
+  "build/handoff/l2f_top/l2f_top_SS_early.lib", "build/handoff/l2f_top/l2f_top_FF_early.lib",
   "build/targets/extracted/l2f_top/layout/final.v", "build/targets/extracted/l2f_top/parasitics/SS.spef",
   "build/targets/extracted/l2f_top/parasitics/FF.spef", "build/targets/extracted/l2f_bank/layout/final.v",
   "build/targets/extracted/l2f_bank/parasitics/SS.spef", "build/targets/extracted/l2f_bank/parasitics/FF.spef",
@@ -185,3 +200,15 @@ built = "build/handoff/l2f_top/l2f_top_TT.lib"
 [[rebuilt]]
 committed = "views/l2f_top_FF.lib"
 built = "build/handoff/l2f_top/l2f_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/l2f_top_SS_early.lib"
+built = "build/handoff/l2f_top/l2f_top_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/l2f_top_TT_early.lib"
+built = "build/handoff/l2f_top/l2f_top_TT_early.lib"
+
+[[rebuilt]]
+committed = "views/l2f_top_FF_early.lib"
+built = "build/handoff/l2f_top/l2f_top_FF_early.lib"

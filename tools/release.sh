@@ -12,7 +12,7 @@
 # on the flow's extracted copies. The IR split is judged next, on both release runs, and the scan shift
 # simulations last, alone.
 #
-# The committed views (LEF and Liberty of both levels, and the manifest) are replaced by the release
+# The committed views (LEF and Liberty of both levels, the top's early Liberty, and the manifest) are replaced by the release
 # build's, each file that differed being named in build/release/views_changed.txt, before the level's
 # sign-off compares them in its rebuilt check. The release commit carries them.
 #
@@ -43,7 +43,11 @@ step() {
 
 refresh_views() {
   local level=$1 file
-  for file in "$level.lef" "${level}_SS.lib" "${level}_TT.lib" "${level}_FF.lib"; do
+  local files=("$level.lef" "${level}_SS.lib" "${level}_TT.lib" "${level}_FF.lib")
+  if [ "$level" = l2f_top ]; then
+    files+=("${level}_SS_early.lib" "${level}_TT_early.lib" "${level}_FF_early.lib")
+  fi
+  for file in "${files[@]}"; do
     if [ ! -f "build/handoff/$level/$file" ]; then
       echo "FAIL views: build/handoff/$level/$file was not built"; return 1
     fi

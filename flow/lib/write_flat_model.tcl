@@ -42,18 +42,23 @@ set_clock_latency -source 0 [all_clocks]
 unset_timing_derate
 
 # FLAT ARRIVALS AT THE OUTPUTS
-# At the SDC's output load, for the tables below
-proc flat_arrival {port edge} {
+# At the SDC's output load, the latest for the model and the earliest for its early copy
+proc flat_arrival {port edge side} {
     set arrivals {}
-    foreach path [find_timing_paths -${edge}_to $port -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
         lappend arrivals [expr {[$path data_arrival_time] * 1e12}]
     }
-    return [expr {[llength $arrivals] ? [tcl::mathfunc::max {*}$arrivals] : ""}]
+    if {![llength $arrivals]} {
+        return ""
+    }
+    return [tcl::mathfunc::[expr {$side eq "max" ? "max" : "min"}] {*}$arrivals]
 }
-set flat {}
+set flat_late {}
+set flat_early {}
 foreach port [get_ports -filter "direction == output" *] {
     foreach edge {rise fall} {
-        dict set flat [list [get_full_name $port] $edge] [flat_arrival $port $edge]
+        dict set flat_late [list [get_full_name $port] $edge] [flat_arrival $port $edge max]
+        dict set flat_early [list [get_full_name $port] $edge] [flat_arrival $port $edge min]
     }
 }
 set output_load ""
@@ -103,62 +108,90 @@ proc table_at {index values load} {
     lassign [lrange $values $segment [expr {$segment + 1}]] y0 y1
     return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
-set lines [split $model \n]
-set pin ""
-set capacitance ""
-set clocked 0
-set index {}
-set table ""
-set shifts {}
-for {set number 0} {$number < [llength $lines]} {incr number} {
-    set line [lindex $lines $number]
-    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
-        set capacitance ""
-        set clocked 0
-    } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+);} $line -> value]} {
-        set capacitance $value
-    } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
-        set clocked 0
-    } elseif {[regexp {^\s*timing_type\s*:\s*rising_edge;} $line]} {
-        set clocked 1
-    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
-    } elseif {[regexp {^\s*(rise_transition|fall_transition)\(} $line]} {
-        set table ""
-    } elseif {$clocked && $table ne "" && [regexp {^(\s*)index_1\("([^"]*)"\);} $line -> - text]} {
-        set index [lmap value [split $text ,] {string trim $value}]
-    } elseif {$clocked && $table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent text]} {
-        set values [lmap value [split [string trimright $text ,] ,] {string trim $value}]
-        if {[llength $values] != [llength $index] || [llength $index] < 2 || $capacitance eq ""} {
-            error "FLW-0949 the $table table of $pin in $::env(MODEL_LIB) has no load index of its length"
+
+# Returns the model's lines with each clock-to-output table moved to the arrivals given, and the shifts
+proc anchor_outputs {lines arrivals} {
+    global output_load
+    set pin ""
+    set capacitance ""
+    set clocked 0
+    set index {}
+    set table ""
+    set shifts {}
+    for {set number 0} {$number < [llength $lines]} {incr number} {
+        set line [lindex $lines $number]
+        if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+            set capacitance ""
+            set clocked 0
+        } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+);} $line -> value]} {
+            set capacitance $value
+        } elseif {[regexp {^\s*timing\(\)\s*\{} $line]} {
+            set clocked 0
+        } elseif {[regexp {^\s*timing_type\s*:\s*rising_edge;} $line]} {
+            set clocked 1
+        } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> table]} {
+        } elseif {[regexp {^\s*(rise_transition|fall_transition)\(} $line]} {
+            set table ""
+        } elseif {$clocked && $table ne "" && [regexp {^(\s*)index_1\("([^"]*)"\);} $line -> - text]} {
+            set index [lmap value [split $text ,] {string trim $value}]
+        } elseif {$clocked && $table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent text]} {
+            set values [lmap value [split [string trimright $text ,] ,] {string trim $value}]
+            if {[llength $values] != [llength $index] || [llength $index] < 2 || $capacitance eq ""} {
+                error "FLW-0949 the $table table of $pin in $::env(MODEL_LIB) has no load index of its length"
+            }
+            set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+            set arrival [expr {[dict exists $arrivals [list $pin $edge]] ? [dict get $arrivals [list $pin $edge]] : ""}]
+            if {$arrival eq ""} {
+                error "FLW-0949 no flat arrival at $pin $edge for its clock-to-output table"
+            }
+            set shift [expr {$arrival - [table_at $index $values [expr {$output_load + $capacitance}]]}]
+            lappend shifts [list $shift $pin $edge]
+            set values [lmap value $values {format %.5f [expr {$value + $shift}]}]
+            lset lines $number "${indent}values(\"[join $values ,]\");"
+            set table ""
         }
-        set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
-        set arrival [expr {[dict exists $flat [list $pin $edge]] ? [dict get $flat [list $pin $edge]] : ""}]
-        if {$arrival eq ""} {
-            error "FLW-0949 no flat arrival at $pin $edge for its clock-to-output table"
-        }
-        set shift [expr {$arrival - [table_at $index $values [expr {$output_load + $capacitance}]]}]
-        lappend shifts [list $shift $pin $edge]
-        set values [lmap value $values {format %.5f [expr {$value + $shift}]}]
-        lset lines $number "${indent}values(\"[join $values ,]\");"
-        set table ""
     }
-}
-if {![llength $shifts]} {
-    error "FLW-0949 no clock-to-output table in $::env(MODEL_LIB)"
-}
-set model [join $lines \n]
-set shifts [lsort -real -index 0 $shifts]
-puts [format "clock-to-output tables anchored at %.2f fF plus the pin: %d, moved by %+.1f to %+.1f ps" $output_load \
-    [llength $shifts] [lindex $shifts 0 0] [lindex $shifts end 0]]
-foreach entry [concat [lrange $shifts 0 2] [lrange $shifts end-2 end]] {
-    puts [format "  %-20s %-4s %+.1f ps" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+    if {![llength $shifts]} {
+        error "FLW-0949 no clock-to-output table in $::env(MODEL_LIB)"
+    }
+    set shifts [lsort -real -index 0 $shifts]
+    puts [format "clock-to-output tables anchored at %.2f fF plus the pin: %d, moved by %+.1f to %+.1f ps" $output_load \
+        [llength $shifts] [lindex $shifts 0 0] [lindex $shifts end 0]]
+    foreach entry [concat [lrange $shifts 0 2] [lrange $shifts end-2 end]] {
+        puts [format "  %-20s %-4s %+.1f ps" [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
+    }
+    return $lines
 }
 
-set file [open $::env(MODEL_LIB) w]
-puts -nonewline $file $model
-close $file
+proc write_model {path text} {
+    set file [open $path w]
+    puts -nonewline $file $text
+    close $file
+}
+
 set note ""
 if {[info exists ::env(MODEL_SOURCE_NAME)]} {
     set note "Written by flow/lib/[file tail [info script]] from $::env(MODEL_SOURCE_NAME)"
 }
+set lines [split $model \n]
+puts "late model $::env(MODEL_LIB)"
+write_model $::env(MODEL_LIB) [join [anchor_outputs $lines $flat_late] \n]
 finish_model $::env(MODEL_LIB) $::env(MODEL_PIN_SLEW) $note
+
+# EARLY COPY FOR HOLD
+# The same model with every clock-to-output table at the earliest arrival, for hold at the level above
+# (read_liberty -min beside the model above as -max). Setup and hold at the inputs and the clock tree arcs
+# are the same in both.
+if {[info exists ::env(MODEL_EARLY_LIB)]} {
+    puts "early model $::env(MODEL_EARLY_LIB)"
+    set early [anchor_outputs $lines $flat_early]
+    if {![regsub {^library \(([^)]+)\)} [lindex $early 0] "library ($::env(MODEL_NAME)_early)" first]} {
+        error "FLW-0949 no library line at the head of $::env(MODEL_LIB)"
+    }
+    lset early 0 $first
+    write_model $::env(MODEL_EARLY_LIB) [join $early \n]
+    if {$note ne ""} {
+        append note ", clock-to-output at the earliest arrival"
+    }
+    finish_model $::env(MODEL_EARLY_LIB) $::env(MODEL_PIN_SLEW) $note
+}

@@ -1,16 +1,18 @@
 #!/bin/bash
 # Deliberate bad input: a timing model whose slowest rising clock-to-output table is 20 ps late, four times the
-# model check's tolerance. The output may be the input itself.
+# model check's tolerance. With --earliest, the fastest table is moved instead, as an early model that would
+# hide a hold miss at the level above. The output may be the input itself.
 set -eu
-[ $# -eq 2 ] || { echo "usage: $0 MODEL OUTPUT_MODEL"; exit 2; }
+[ $# -eq 2 ] || [ $# -eq 3 -a "${3:-}" = --earliest ] || { echo "usage: $0 MODEL OUTPUT_MODEL [--earliest]"; exit 2; }
 
 mkdir -p "$(dirname "$2")"
-/usr/bin/python3 - "$1" "$2" <<'PYTHON'
+/usr/bin/python3 - "$@" <<'PYTHON'
 import os
 import re
 import sys
 
 source, destination = sys.argv[1], sys.argv[2]
+earliest = sys.argv[3:] == ["--earliest"]
 lines = open(source).read().split("\n")
 
 # The cell_rise values of every rising_edge timing group, with its pin
@@ -33,7 +35,7 @@ for number, line in enumerate(lines):
 if not tables:
     sys.exit(f"FAIL fault model_shifted_arc: no rising_edge cell_rise table in {source}")
 
-_, pin, number, match, values = max(tables, key=lambda table: table[0])
+_, pin, number, match, values = (min if earliest else max)(tables, key=lambda table: table[0])
 shifted = ",".join(f"{value + 20.0:.5f}" for value in values)
 lines[number] = match.group(1) + shifted + match.group(3)
 

@@ -1,7 +1,14 @@
 set block $::env(MODEL_LEVEL)
 set corner $::env(MODEL_CORNER)
 set model_file $::env(MODEL_LIB)
-set title "MODEL CHECK $block $corner"
+# A late model's clock-to-output tables hold the latest arrival, an early copy's the earliest. The other
+# arcs are the same in both.
+set side [expr {[info exists ::env(MODEL_SIDE)] ? $::env(MODEL_SIDE) : "late"}]
+if {$side ni {late early}} {
+    puts "FAIL MODEL_SIDE $side is neither late nor early"
+    exit 1
+}
+set title "MODEL CHECK $block $corner[expr {$side eq "early" ? " early" : ""}]"
 set failures 0
 proc result {ok text} {
     global failures
@@ -408,6 +415,13 @@ set kinds {setup "input setup" hold "input hold" output "clock to output"}
 set clock_kinds {min_clock "clock tree, shortest" max_clock "clock tree, longest"}
 set selections {}
 set compared_ports {}
+# Clock-to-output arcs of an early model are compared with the earliest arrivals, and the worst are the
+# earliest.
+proc flat_figure {key} {
+    global flat side
+    set figures [dict get $flat $key]
+    return [lindex $figures [expr {$side eq "early" && [lindex $key 1] eq "output" ? 1 : 0}]]
+}
 foreach {group patterns} [concat $groups [list clock $clock_port]] {
     foreach {kind label} [expr {$group eq "clock" ? $clock_kinds : $kinds}] {
         set model_keys [lmap key [dict keys $model_arcs] {expr {[lindex $key 1] eq $kind && \
@@ -418,15 +432,17 @@ foreach {group patterns} [concat $groups [list clock $clock_port]] {
         set unfound [lmap key $model_keys {expr {[dict exists $flat $key] ? [continue] : $key}}]
         set compared {}
         if {![llength $missing] && ![llength $unfound]} {
-            set by_model [lsort -real -decreasing -index 1 [lmap key $model_keys {list $key [model_figure $key]}]]
-            set by_flat [lsort -real -decreasing -index 1 [lmap key $flat_keys {list $key [lindex [dict get $flat $key] 0]}]]
+            set order [expr {$side eq "early" && $kind eq "output" ? "-increasing" : "-decreasing"}]
+            set by_model [lsort -real $order -index 1 [lmap key $model_keys {list $key [model_figure $key]}]]
+            set by_flat [lsort -real $order -index 1 [lmap key $flat_keys {list $key [flat_figure $key]}]]
             set compared [lsort -unique [concat [lmap entry [lrange $by_model 0 $worst_count-1] {lindex $entry 0}] \
                 [lmap entry [lrange $by_flat 0 $worst_count-1] {lindex $entry 0}]]]
             foreach key $compared {
                 if {[dict exists $ports [lindex $key 0]]} { dict set compared_ports [lindex $key 0] 1 }
             }
         }
-        lappend selections [list "$group $label, $corner" $missing $unfound $compared]
+        set text "$group $label[expr {$side eq "early" && $kind eq "output" ? " (early)" : ""}], $corner"
+        lappend selections [list $text $missing $unfound $compared]
     }
 }
 
@@ -436,10 +452,10 @@ set derated [flat_figures [get_ports -quiet [lmap name [dict keys $compared_port
     [get_ports -quiet [lmap name [dict keys $compared_ports] {expr {[dict get $ports $name] eq "output" ? $name : [continue]}}]]]
 
 file mkdir $::env(MODEL_REPORTS)
-set report [open $::env(MODEL_REPORTS)/${block}_$corner.tsv w]
+set report [open $::env(MODEL_REPORTS)/${block}_$corner[expr {$side eq "early" ? "_early" : ""}].tsv w]
 puts $report "kind\tport\tedge\tmodel_ps\tflat_ps\tflat_early_ps\tdifference_ps\tderated_minus_flat_ps"
 puts "figures without the SDC's derates and clock uncertainty, as the model is written; \"derates\" gives how far\
-    they would move a compared figure, \"early\" how far the early clock-to-output time lies under the model"
+    they would move a compared figure; the $side clock-to-output time is compared, and the other printed beside it"
 foreach selection $selections {
     lassign $selection text missing unfound compared
     if {[llength $missing] || [llength $unfound]} {
@@ -461,18 +477,19 @@ foreach selection $selections {
         lassign $key pin kind edge
         set model [model_figure $key]
         lassign [dict get $flat $key] late early
-        set difference [expr {$model - $late}]
-        set derates [expr {[lindex [dict get $derated $key] 0] - $late}]
+        set figure [flat_figure $key]
+        set difference [expr {$model - $figure}]
+        set derates [expr {[lindex [dict get $derated $key] [expr {$side eq "early" && $kind eq "output"}]] - $figure}]
         set derate_share [expr {max($derate_share, abs($derates))}]
-        # The model holds the late clock-to-output time only, which the level above also takes for hold. The
-        # early time is printed beside it and not judged, since the model has no figure to compare it with.
+        # Each model holds one clock-to-output time a side. The other side's is printed beside it and not
+        # judged: how far the early time lies under a late model, or the late time over an early one.
         if {$kind eq "output"} {
-            set early_share [expr {max($early_share, $model - $early)}]
+            set early_share [expr {max($early_share, abs($model - ($side eq "early" ? $late : $early)))}]
         }
         if {abs($difference) > $tolerance} { incr outside }
         if {abs($difference) > $worst_difference} {
             set worst_difference [expr {abs($difference)}]
-            set worst [format "%s %s: model %.1f, flat %.1f ps" $pin $edge $model $late]
+            set worst [format "%s %s: model %.1f, flat %.1f ps" $pin $edge $model $figure]
         }
         puts [format "  %-10s %-22s %-4s model %8.1f  flat %8.1f%s  derated %+6.1f" $kind $pin $edge $model $late \
             [expr {$kind eq "output" ? [format "  early %8.1f" $early] : ""}] $derates]
@@ -484,8 +501,8 @@ foreach selection $selections {
     } else {
         set verdict [format "%d arcs within %.1f ps" [llength $compared] $tolerance]
     }
-    set early [expr {[lindex $compared 0 1] eq "output" ? [format ", early times up to %.1f ps under the model" \
-        $early_share] : ""}]
+    set early [expr {[lindex $compared 0 1] eq "output" ? [format ", %s times up to %.1f ps %s the model" \
+        [expr {$side eq "early" ? "late" : "early"}] $early_share [expr {$side eq "early" ? "over" : "under"}]] : ""}]
     result [expr {!$outside}] [format "%s: %s, largest %.1f ps (%s); derates %.1f ps%s" $text $verdict \
         $worst_difference $worst $derate_share $early]
 }
