@@ -27,6 +27,10 @@ abstract views or on the SRAM's typical-only model is marked as an estimate.
      - release 1.0: clean build on the bank's in-context models, signed off
        after its ECO round with setup +6.4 ps at SS; flat timing of both
        levels +6.4 ps at SS and hold +5.3 ps at FF
+   * - ``l2f_top_release_1_0_run_4``
+     - top, 12 entries
+     - release 1.0 on commit 9522c81: the same databases byte for byte, with
+       the early copies of the top's models; its manifest is the committed one
    * - ``l2f_bank_route_5``
      - bank, 12 entries
      - signed off after three ECO rounds: setup +7.8 ps at SS, hold +9.8 ps
@@ -893,8 +897,8 @@ top's is copied only once it holds eight instances of a non-empty
      - abstract with pins and supply pins on M5 and every used layer
        obstructed
    * - Liberty
+     - timing model at SS, TT and FF, each with an early copy for hold
      - timing model at SS, TT and FF
-     - same
    * - SPEF
      - extracted parasitics at SS and FF
      - same
@@ -940,12 +944,24 @@ of extraction rules, so the SPEF files at SS and FF hold the same
 parasitics. The netlist with supply pins also holds the tap, decap and
 filler cells, which the other leaves out.
 
-The models give one clock-to-output table per arc, the late one:
-``write_timing_model`` writes no early tables. At the top, flat timing's
-earliest arrivals at the outputs lie up to 35.5 ps under the model at SS and
-21.1 ps at FF (``l2f_top_release_1_0_run_2``), so the chip must time hold into its own
-registers from these ports with that margin, or from the hand-off netlists
-and SPEF.
+``write_timing_model`` gives one clock-to-output table per arc, the late
+one, and at the top flat timing's earliest arrivals at the outputs lie up to
+35.5 ps under it at SS and 21.1 ps at FF (``wb_data`` at both corners,
+release build). Each of the top's models therefore has an early copy
+(``l2f_top_SS_early.lib``, ``l2f_top_TT_early.lib``,
+``l2f_top_FF_early.lib``), written in the same session, whose clock-to-output
+tables are anchored in the same way at the earliest arrival. Everything else
+in the copy, the input checks and the clock-tree arcs included, is the same
+as in the model. The chip times setup with the model and hold with the early
+copy of the same corner, which OpenSTA reads as follows::
+
+    read_liberty -max l2f_top_FF.lib
+    read_liberty -min l2f_top_FF_early.lib
+
+In a scratch OpenSTA session with propagated clocks and one chip register
+behind ``wb_data[4]`` at FF, hold took 372.6 ps from the early copy and setup
+390.7 ps from the model. The bank has no early copy, since only the top
+reads its models and flat timing covers the top's hold into the banks.
 
 The SDC files are the committed constraints with a first line that says so.
 They source the sign-off command's ``sdc.tcl`` for the port budgets, so the
@@ -956,10 +972,13 @@ chip's timing runs need that file or the budgets written out.
 hand-off file and of the databases and bank views that they came from. It
 refuses when a source was named on the command line, as for a trial. The
 GDS, SPEF, DEF and netlists are built and not committed. The committed views
-and manifest come from the clean build of release 1.0
-(``l2f_top_release_1_0_run_2`` after its ECO round, with the bank of
-``l2f_bank_route_5``, which that build gives byte for byte). The top's LEF
-is the same as route 5's, and its Liberty models are that build's.
+come from the clean build of release 1.0 (``l2f_top_release_1_0_run_2``
+after its ECO round, with the bank of ``l2f_bank_route_5``, which that build
+gives byte for byte), and ``l2f_top_release_1_0_run_4`` built them again
+byte for byte, with the early copies, and wrote the manifest. The top's LEF
+is the same as route 5's, and its Liberty models are that build's. The GDS
+and SPEF files carry the date they were written, so their sums change with
+every build.
 
 We check each level's models against flat timing of the level with its
 parasitics (``make check-model``): for the worst five arcs of each interface,
@@ -970,5 +989,7 @@ models pass within 3.2 ps at SS and 2.5 ps at FF, and the top's models pass
 with every compared arc within 0.1 ps at both corners (within 0.1 ps on
 route 5 as well), since they are written from the same flat timing: there the check shows that the model holds what flat
 timing gives (ports, corners, table reading, the anchoring above), and it
-fails on a planted 20 ps shift of one table. It does not measure an error of
-the modelling method beyond that, and it compares late figures only.
+fails on a planted 20 ps shift of one table. The top's early copies are
+checked the same way against the earliest arrivals, and that check fails
+when the fastest table is moved 20 ps late. It does not measure an error of
+the modelling method beyond that.

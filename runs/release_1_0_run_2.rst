@@ -326,3 +326,6 @@ ECO-round database has the same size as the build above's but differs in
 and netlists are the same; that difference has not been traced either. The
 recorded checks gave the figures of ``runs/signoff.csv``, which the release runs compared
 with their record and passed.
+
+The run on 9522c81, with the early copies of the top's models, is recorded in
+``runs/release_1_0_run_4.rst``.

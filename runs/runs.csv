@@ -30,3 +30,4 @@ l2f_top_route_5,top,eco,8.1,0.0,5.1,0,0,4046.1,f84b3a9,on the bank of route 5 (s
 l2f_top_release_1_0,top,eco,3.4,0.0,5.1,0,,4046.0,d79e513,clean rebuild on the signed-off bank (release 1.0 run); 12 threads; ECO round: one repeater, 5 resized, 5 hold buffers; 15 leaf clock buffers over the 150 ps slew limit (175.5 ps) behind clkbuf_2_2_0_clk_quarter2; flat func setup -7.1 ps at SS; figures from its record run; not signed off
 l2f_top_release_1_0_run_2,top,eco,6.4,0.0,5.7,0,0,4043.0,b7b0639,"clean rebuild of cfbc7a6 (release 1.0, second run): top placed, clocked and routed on the bank's in-context models; 12 threads; tree split found no net over the limit; before its ECO round setup -16.91 ps and 3 output pins over the slew limit; ECO round: 3 repeaters, 17 resized, 5 hold buffers, 67 nets routed again; flat func setup +6.4 ps at SS, hold +5.3 ps at FF; figures from its record run; SIGNOFF PASS with --release (32 checks); DRC on 226 of 1128 windows"
 l2f_top_release_1_0_run_3,top,eco,6.4,0.0,5.7,0,0,4043.0,85509a6,"unattended make release from a clean clone of 85509a6 in 2 h 54 min, exit 0: the top of l2f_top_release_1_0_run_2 again byte for byte before and after its ECO round; SIGNOFF PASS l2f_bank (30 checks) and l2f_top (32) as release runs; own checks and scan shift on the ECO-round netlists pass"
+l2f_top_release_1_0_run_4,top,eco,6.4,0.0,5.7,0,0,4043.0,9522c81,"unattended make release from a clean clone of 9522c81 (early copies of the top's timing models for hold) in 2 h 53 min, exit 0: the top of l2f_top_release_1_0_run_2 again byte for byte before and after its ECO round, and the bank's ECO-round database of run 2; SIGNOFF PASS l2f_bank (30 checks) and l2f_top (32, faults 10 of 10) as release runs; own checks, early model checks and scan shift pass; views unchanged"

@@ -16,21 +16,24 @@ The picture shows the routed top of release 1.0 (run
 blocks, south row R0 and north row MX, with the top's logic in the spine
 between them.
 
-**Status: release 1.0, on commit 85509a6.** `make release` from a clean
-clone of 85509a6 ran through unattended in 2 h 54 min and gave
+**Status: release 1.0, on commit 9522c81.** `make release` from a clean
+clone of 9522c81 ran through unattended in 2 h 53 min and gave
 `SIGNOFF PASS l2f_bank` (30 checks) and `SIGNOFF PASS l2f_top`
-(32 checks) as release runs. Every check of the project's own
-passes on that build: flat timing of both levels meets setup by 6.4 ps at SS
-and hold by 5.3 ps at FF, and the clock report, the timing models, the
-hold, SLVT, floorplan and IR shares, the reset check and the scan shift
-through every chain of the ECO-round netlists pass. Its hand-off LEF and
-Liberty equal the committed views byte for byte. The same build was first
-made from cfbc7a6, where two faults of the make files showed and were
-mended (commits b7b0639 and becb990). The figures below come from that
-build; the unattended run repeated its top databases byte for byte, its
-recorded figures and its views (record `runs/release_1_0_run_2.rst`). The
-bank is the signed-off bank of run `l2f_bank_route_5`, whose views and
-recorded figures every clean build gives unchanged.
+(32 checks) as release runs (record `runs/release_1_0_run_4.rst`). Every
+check of the project's own passes on that build: flat timing of both levels
+meets setup by 6.4 ps at SS and hold by 5.3 ps at FF, and the clock report,
+the timing models and their early copies, the hold, SLVT, floorplan and IR
+shares, the reset check and the scan shift through every chain of the
+ECO-round netlists pass. Its hand-off LEF and Liberty equal the committed
+views byte for byte. Commit 9522c81 adds early copies of the top's timing
+models for hold to the build of 85509a6, and changes no RTL, constraint or
+flow script. The same build was first made from cfbc7a6, where two faults of
+the make files showed and were mended (commits b7b0639 and becb990). The
+figures below come from that build (record `runs/release_1_0_run_2.rst`),
+and the unattended runs on 85509a6 and 9522c81 repeated its top databases
+byte for byte, its recorded figures and its views. The bank is the
+signed-off bank of run `l2f_bank_route_5`, whose views and recorded figures
+every clean build gives unchanged.
 
 ## Targets and results
 
@@ -63,8 +66,8 @@ eight banks of the same build.
 | clean sweep | at most 544 cycles | 526 | bench `test=clean_sweep` |
 | snoop latency, farthest bank | at most 9 cycles | 8 | bench `test=snoop_latency` |
 | credit to request | at most 2 cycles | 2 | bench `test=credit` |
-| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS as a release run, 30 checks; figures recorded in `runs/signoff.csv` | unattended release run on 85509a6 (`l2f_bank_route_5`) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS as a release run, 32 checks, DRC on 226 of the 1,128 windows; power 198.0 mW at the bench's workload; figures recorded in `runs/signoff.csv` | release build, and again in the unattended release run on 85509a6 |
+| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS as a release run, 30 checks; figures recorded in `runs/signoff.csv` | unattended release runs on 85509a6 and 9522c81 (`l2f_bank_route_5`) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS as a release run, 32 checks, DRC on 226 of the 1,128 windows; power 198.0 mW at the bench's workload; figures recorded in `runs/signoff.csv` | release build, and again in the unattended release runs on 85509a6 and 9522c81 (`l2f_top_release_1_0_run_4`: faults 10 of 10) |
 
 The bench figures come from the release runs of both levels, with 12 victim
 queue entries, and CI gives the same four. The top's own logic is above its
@@ -93,7 +96,7 @@ figures differ from route 5's (setup +8.1 ps, flat hold +5.1 ps there).
 | `tools/` | floorplan check, cell counts, layout pictures, target scripts |
 | `doc/` | specification, interface, protocol models, budgets, floorplan, integration notes, design review |
 | `runs/` | run table, run records and layout pictures |
-| `views/` | hand-off LEF and Liberty of both levels and the manifest of every hand-off file, written by `make handoff-commit` |
+| `views/` | hand-off LEF and Liberty of both levels (the top's Liberty with early copies for hold) and the manifest of every hand-off file, written by `make handoff-commit` |
 
 ## Tools
 
@@ -117,10 +120,10 @@ installs the Debian packages it uses.
 | `make check-floorplan` | floorplan and scan targets of the placed bank |
 | `make check-reset-x`, `make check-scan-final` | four-state reset check, scan shift through every chain of each level's ECO-round netlist (`make check-scan` takes the newest netlist of the base variant) |
 | `make targets` | flat timing, clock report and the other targets that the sign-off command does not measure |
-| `make check-model` | each level's Liberty models at SS and FF against flat timing of the level with its parasitics (`check-model-bank`, `check-model-top` for one level) |
+| `make check-model` | each level's Liberty models at SS and FF against flat timing of the level with its parasitics, and the top's early copies against the earliest arrivals (`check-model-bank`, `check-model-top` for one level) |
 | `make bank-clock-slew` | the clock slew and arrival at each bank's first clock buffer from flat timing at SS and FF, a reading that the bank's in-context models for the top are written with |
 | `make targets-extract-bank`, `make targets-extract-top` | each level's final netlist and one extraction of its final database, laid out as a sign-off run under `build/targets/extracted`, for the planted faults that sign-off's `faults` check runs |
-| `make handoff` | the hand-off views of both levels into `build/handoff` from the final databases: GDS, LEF, Liberty at SS, TT and FF, SPEF at SS and FF, netlists with and without supply pins, the top's DEF and SDC copies, and a manifest of SHA-256 sums |
+| `make handoff` | the hand-off views of both levels into `build/handoff` from the final databases: GDS, LEF, Liberty at SS, TT and FF (the top's also as early copies for hold), SPEF at SS and FF, netlists with and without supply pins, the top's DEF and SDC copies, and a manifest of SHA-256 sums |
 | `make handoff-commit` | copies the LEF, Liberty and manifest of a hand-off build into `views/` |
 | `make bench-depths` | the workload at `VQ_DEPTH` 4 and 8 |
 | `make signoff` | every level from a clean checkout to GDS with its ECO round, the extracted copies and hand-off views that sign-off reads, the sign-off command at each level and the checks above |
@@ -289,22 +292,24 @@ levels on commit 553dd1b.
 `signoff/pending` is empty. These are open or were not checked:
 
 - The GDS and SPEF files of the hand-off carry the date they were written,
-  so their sums in `views/MANIFEST` change with every build; the unattended
-  run's SPEF differ from the committed sums only in that date.
+  so their sums in `views/MANIFEST` change with every build. Between release
+  runs the SPEF files differed only in their date lines, and the GDS files
+  were equal once written again without timestamps
+  (`runs/release_1_0_run_4.rst`).
 - The DRC check runs the deck on 226 of the top's 1,128 windows, as the
   sign-off command draws them; the other windows have not been checked.
-- The timing models give one clock-to-output table per arc, the late one.
-  At the top, flat timing's earliest output arrivals lie up to 35.5 ps under
-  the model at SS and 21.1 ps at FF (release build), so the chip must keep
-  that margin for hold into its own registers or time hold from the hand-off
-  netlists and SPEF. OpenSTA's `write_timing_model` adds the driver's delay
-  over the SDC's output load on top of an arrival already taken with it, so
-  each of the top's clock-to-output tables is moved to flat timing at the
-  SDC's 4 fF. Around that load the tables keep the driver's own slope and
-  leave out a long last wire (`scan_out[8]`, `wb_data[0]`).
-- The top's models are written from the same flat timing that
-  `make check-model-top` compares them with, so that check passes within
-  0.1 ps by construction and shows only that the model holds what flat
+- OpenSTA's `write_timing_model` gives one clock-to-output table per arc,
+  the late one, and adds the driver's delay over the SDC's output load on
+  top of an arrival already taken with it. Each of the top's clock-to-output
+  tables is therefore moved to flat timing at the SDC's 4 fF, the latest
+  arrival in the models and the earliest in their early copies for hold
+  (flat timing's earliest arrivals lie up to 35.5 ps at SS and 21.1 ps at FF
+  under the late tables, release build). Around that load the tables keep the
+  driver's own slope and leave out a long last wire (`scan_out[8]`,
+  `wb_data[0]`). The bank's models have no early copy.
+- The top's models and their early copies are written from the same flat
+  timing that `make check-model-top` compares them with, so that check passes
+  within 0.1 ps by construction and shows only that the model holds what flat
   timing gives; it fails on a planted 20 ps shift. The bank's own models
   (ideal edge at `clk`) pass the same check within 3.2 ps at SS.
 - The top's flow and sign-off read the bank's in-context models, written
@@ -327,5 +332,5 @@ levels on commit 553dd1b.
   the bank's traded ones are counted from the database but not from a log.
 - Mutants that survive the bench, each with its reason, are listed under
   Mutants.
-- The scan shift simulation takes 46 s for the bank and 176 s for the top
-  on the release build, the top's over its 2-minute aim.
+- The scan shift simulation takes 58 s for the bank and 188 s for the top
+  in `l2f_top_release_1_0_run_4`, the top's over its 2-minute aim.
