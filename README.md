@@ -140,7 +140,7 @@ installs the Debian packages it uses.
   bank with `signoff run --early` on the top's netlist.
 
 It ends with a line `N passed, N failed`. On a clean clone of commit
-75d79e5 it passed 12 of 12 in 12 minutes with an empty HOME, at the lowest
+9522c81 it passed 12 of 12 in 11 minutes with an empty HOME, at the lowest
 priority beside the bank's flow of a release build.
 
 ## Testbench
