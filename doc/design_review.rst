@@ -332,8 +332,8 @@ test that shows its fix.
      - Six mutants survived the bench.
      - medium
      - Each got a better bench case, or its argument is written out in the
-       README.
-     - mutant scores in the README
+       verification note.
+     - mutant scores in the verification note
    * - I11
      - The bank's input hold buffers took about 230 ps on top-to-bank request
        paths at 679 ps of slew.

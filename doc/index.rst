@@ -11,6 +11,7 @@ coherence before it powers down. It is built in ASAP7 at 941 ps.
    plan
    interface
    protocol_models
+   verification
    plan_budgets
    plan_floorplan
    integration

@@ -1,0 +1,268 @@
+Mikeno-L2F verification
+=======================
+
+The bench (``tb/l2f_tb.sv``) drives the top's ports as the interface
+specification describes. It checks every response, snoop answer and
+writeback against the reference model and against a model of the rest of the
+memory system. Its nine runs are listed in ``designs/l2f_top.json``, and the
+bank's sign-off runs the same bench with the bank as ``dut.u_bank0``.
+
+The ``credit`` run loads the writeback buffer with twelve victims in a known
+order while no credit is held. Credits then return back to back and one at a
+time, with snoops accepted 0 to 4 cycles before a credit that hold or cancel
+the oldest entry, alone or three at once, and with a train of held snoops that
+releases the oldest entry while a credit is in hand. Every writeback must be
+the oldest entry that no snoop can be holding, no line may leave after an
+ownership snoop has taken it, and every credit that finds an entry waiting
+must give its request exactly 2 cycles later. The ``races`` run fills the
+victim queue of bank 6 to all 12 entries behind a full buffer and cancels
+waiting victims, so that the queue's age order and its offer of a cancelled
+entry show at the ports.
+
+These cases raised the top's simulation time in the bench check from 8.7 to
+10.8 s, and its mutants check took 997 s against 743 s before, with other
+runs loading the machine both times. With the settled points of the next
+section, the nine runs took 10.5 s in the top's bench check on commit
+553dd1b, and its mutants check 1,326 s.
+
+Settled points
+--------------
+
+Where the interface specification once left a timing or a payload open, it
+now gives an exact rule, and the bench checks the rule at the ports. The
+table names the section of "Mikeno-L2F interface" that holds each rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - rule
+     - section
+     - runs
+   * - victim seen by a request after its writeback or cancel
+     - not from the cycle in which the writeback request or the cancelling
+       snoop's response is valid
+     - Where requests meet
+     - ``races``, ``random``
+   * - victim held by a snoop
+     - oldest first, and sent from the cycle after the last holding response
+     - Writeback port
+     - ``credit``
+   * - buffer entry field
+     - the lowest entry free at intake
+     - Writeback port
+     - ``credit``
+   * - payload of each status
+     - bits [7:0] by status, and 0 for ``REFUSED``, ``BAD_REQUEST``, ``BUSY``
+       and writes
+     - Response packet
+     - ``races``, ``ecc``, ``random``
+   * - corrected single-bit error
+     - not written back, so bit 7 stays until its way is written
+     - Response packet
+     - ``ecc``
+   * - fill way
+     - lowest invalid way, else the bank's victim pointer, which only such a
+       fill moves
+     - Response packet
+     - ``random``, ``reset``
+   * - response order on a channel
+     - each bank in request order, ``BAD_REQUEST`` after every earlier response
+     - Response packet
+     - ``random``, ``races``
+   * - fields given as 0, the state of a ``LOOKUP``
+     - not read; the bench fills them with noise
+     - Request packet
+     - every run
+   * - registers outside their access
+     - ``CTRL`` and ``INJECT`` read 0; writes of ``LEVELS``, and of ``CTRL``
+       without start, change nothing
+     - Configuration registers
+     - ``clean_sweep``
+   * - register read cycle
+     - two cycles before the response, with credits held and credit overflow
+       to the cycle
+     - Configuration registers
+     - ``random``, ``credit``
+   * - error place when banks report together
+     - the lowest-numbered bank
+     - Configuration registers
+     - ``ecc``
+   * - banks done in ``LEVELS``
+     - 0 from reset until the bank's first walk ends
+     - Configuration registers
+     - ``reset``, ``clean_sweep``
+   * - both channels to one bank
+     - channel 0 first after reset, then in turn
+     - Where requests meet
+     - ``reset``
+   * - ready after reset
+     - 262 cycles after ``rst_n`` is first sampled high
+     - Where requests meet
+     - every run, ``reset``
+   * - latencies
+     - credit to request 2 cycles; uncontended snoop 7, or 8 during a walk
+     - Writeback port, Snoop packet and response
+     - ``credit``, ``snoop_latency``
+
+We saw each of these checks stop its run in a scratch copy of the RTL with
+one fault of its kind, kept nowhere. The bench from before these checks
+passed most of those copies, among them a writeback buffer that releases a
+held victim one cycle late, which stops the ``credit`` run now. That run also
+releases each entry of a full buffer with a credit in hand, from each slot of
+the snoop table, which catches top mutant 18 (see Mutants below).
+
+Four points stay ranges, because the cycle that decides them does not show
+at the ports: the cycle in which the buffer compares a snoop that waits for
+its bank (the bench allows a writeback of the snoop's line up to the third
+cycle after acceptance), the ``LEVELS`` count of buffer entries, the write
+that takes an armed injection (the bench waits 10 cycles after arming), and
+the time to a ``FILLED`` (the bench waits up to 1,000 cycles).
+
+Pick check
+----------
+
+The sign-off bench may not reach inside the design, so the writeback
+buffer's registered pick is checked in a build of its own.
+``tb/pick_check.sh WORK`` binds ``tb/l2f_wb_pick_check.sv`` into
+``u_wb_buffer`` and runs every top-level run. In each cycle the checker
+compares ``oldest_q`` with the oldest entry that is valid, has no snoop
+counted and is not cancelled, worked out from ``entry_valid``,
+``entry_snoops``, ``entry_cancel`` and ``age_q``. Its build takes 10 to 20
+minutes on the shared machine, so it is run by hand after a change to the
+buffer and is not part of CI.
+
+All nine runs passed the check on commit 553dd1b, with these counts of
+cycles in which the pick passed over an older entry that a snoop held or had
+cancelled:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles compared
+     - past a held entry
+     - past a cancelled entry
+   * - ``test=workload``
+     - 13,630
+     - 0
+     - 0
+   * - ``test=clean_sweep``
+     - 4,209
+     - 0
+     - 0
+   * - ``test=snoop_latency``
+     - 2,927
+     - 0
+     - 0
+   * - ``test=credit``
+     - 28,615
+     - 181
+     - 5
+   * - ``test=random seed=1``
+     - 17,548
+     - 25
+     - 3
+   * - ``test=random seed=2``
+     - 18,097
+     - 11
+     - 0
+   * - ``test=ecc``
+     - 9,322
+     - 0
+     - 0
+   * - ``test=reset``
+     - 5,551
+     - 0
+     - 0
+   * - ``test=races``
+     - 18,727
+     - 506
+     - 0
+
+We saw the check fire in two throwaway builds that are not kept. One forced
+``oldest_q`` to the second-oldest entry for one cycle of the ``credit`` run
+and stopped at
+``PICK MISMATCH cycle 12606: oldest_q 0002, oldest eligible 0001``.
+The other copied top mutant 18 into the buffer and stopped the ``credit``,
+``races`` and ``random`` runs, for example at
+``PICK MISMATCH cycle 15399: oldest_q 0020, oldest eligible 0008``.
+
+Victim queue depth
+------------------
+
+``make bench-depths`` runs the workload at ``VQ_DEPTH`` 4 and 8. We also ran
+the ``clean_sweep``, ``snoop_latency`` and ``credit`` runs by hand on the
+same copies of the RTL. The figures do not move with the depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``VQ_DEPTH``
+     - flush cycles per line
+     - clean sweep cycles
+     - snoop latency
+     - credit to request
+   * - 4
+     - 2.000
+     - 526
+     - 8
+     - 2
+   * - 8
+     - 2.000
+     - 526
+     - 8
+     - 2
+   * - 12
+     - 2.000
+     - 526
+     - 8
+     - 2
+
+Mutants
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all (bar 26 of 30)
+     - control (bar 14 of 20)
+     - survivors
+   * - top
+     - 29 of 30
+     - 19 of 20
+     - 19, 90
+   * - bank
+     - 26 of 30
+     - 17 of 20
+     - 8, 17, 24, 27, 90, 101, 108
+
+No run at the ports can tell the survivors from the design:
+
+- Top 19 and bank 8, 17, 24 and 27 matter only for a victim queue entry
+  above 3 that a FILL reserves (the release compare of entry 4, bit 3 of the
+  entry kept with a response, and entries 7, 9 and 10 as the free entry). A
+  FILL reserves the lowest free entry when it issues. Outside a flush an
+  entry is held only by a FILL whose response the bank still owes, and the
+  top sends a bank a request only while it owes fewer than four responses.
+  During a flush of the bank every FILL is refused and reserves nothing, so
+  a FILL always finds one of entries 0 to 3 free.
+- Top 90 and bank 101 take reset off the clock gate of one group of 16
+  progress bits. Reset still clears the other fifteen groups, so the walk
+  reads as not done until a start, which clears every group through the
+  same gate.
+- Bank 90 marks a set walked after a pass that cleared one double-bit error
+  while another remains. Two such errors never meet in one read. After the
+  first, the set takes no write but the walker's, which clears the error
+  that it found. A write changes at least one of the two ways in the word
+  that it writes, and a changed way is written without error, so the two
+  bits that an injection flips can make at most one of them a double error.
+- Bank 108 gives ``vic_state`` the wrong entry's state, and the top leaves
+  ``vic_state`` open.
+
+Top 18 keeps buffer entry 14 out of the pick for one cycle more after the
+response of its last snoop, when that snoop held slot 5 of the snoop table.
+The interface now gives the cycle of that release, and the ``credit`` run
+catches it. The scores come from runs with coverage and mutants at both
+levels on commit 553dd1b.
