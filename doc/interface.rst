@@ -504,8 +504,8 @@ Configuration registers
      - ``STATUS``
      - R, W1C
      - [0] busy, [1] complete, [2] ECC error, [3] credit overflow, [4] initialised,
-       [15:8] ECC error count, [18:16] error bank, [26:19] error set,
-       [29:27] error way
+       [5] writeback sent (release 1.1), [15:8] ECC error count, [18:16] error bank,
+       [26:19] error set, [29:27] error way
    * - 8'h02
      - ``INJECT``
      - W
@@ -540,6 +540,32 @@ from the second cycle after the ignored credit. Bit 12+n of ``LEVELS`` is
 bank n's ``walk_done``, registered once. It reads 0 from reset until the end
 of the bank's first walk, and after that 1 while the bank has walked every
 set since its last start and its victim queue is empty.
+
+``STATUS`` bit 5, writeback sent, tells software whether a dirty line has
+left the block since the bit was last cleared, so that the power controller
+knows whether the L2 data banks may still have writebacks to absorb. It is
+added in release 1.1. In release 1.0 it reads 0, like every unused bit.
+
+- It is 0 after reset. No writeback request is valid from the cycle after
+  reset is asserted until ready rises, so a ``CFG_READ`` of ``STATUS``
+  accepted in the first cycle that ``req0_ready`` is high returns it as 0.
+- It is set from the cycle after any cycle in which ``wb_valid`` is high at
+  the port, and stays set.
+- A ``STATUS`` write with bit 5 set clears it in cycle C, the cycle two before
+  that write's ``CFG_OK`` is valid at the port, which is the reference cycle
+  of the read rule above. The bit then reads 0 from cycle C+1. With channel
+  0's queue empty, a configuration packet accepted in cycle A acts in cycle
+  A+1 and is answered in cycle A+3. It can wait in channel 0's queue behind a
+  request for a busy bank, so C can also be any number of cycles later.
+- With ``wb_valid`` high in cycle C the set wins, and the bit stays set. A
+  ``wb_valid`` in any cycle after C sets it again from the next cycle.
+- A start write of ``CTRL`` leaves it as it is, and so do a flush's start and
+  completion. The writebacks that a flush sends set it like any other. A reset
+  clears it, in the middle of a flush too.
+
+A read whose reference cycle is C itself cannot occur, since channel 0
+answers at most one configuration packet in a cycle. A read with reference cycle C+1
+returns 0 unless ``wb_valid`` was high in cycle C.
 
 A write of ``INJECT`` with [0] set arms error injection in the given bank. The
 next word that the bank writes to any of its SRAMs has the first bit, and

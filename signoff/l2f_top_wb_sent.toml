@@ -1,0 +1,82 @@
+include = "signoff/l2f_top.limits.toml"
+design = "designs/l2f_top_wb_sent.json"
+patience = 3
+
+[vars]
+bank_views = "build/l2f_bank/views_context"
+bank_gds = "build/l2f_bank/results/asap7/l2f_bank/eco/6_final.gds"
+bank_report = "build/signoff/l2f_bank/report.json"
+
+# Release 1.1: the writeback-sent bit, made in the metal layers on the routed top of release 1.0
+[files]
+synth = "build/eco/wb_sent/synth/results/asap7/l2f_top/base/1_2_yosys.v"
+odb = "build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.odb"
+gds = "build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l2f_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2f_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "l2f_bank"
+lef = "$bank_views/l2f_bank.lef"
+gds = "$bank_gds"
+report = "$bank_report"
+lib = { slow = "$bank_views/l2f_bank_SS.lib", typical = "$bank_views/l2f_bank_TT.lib", fast = "$bank_views/l2f_bank_FF.lib" }
+
+[[allow]]
+what = "unread_input"
+names = [
+  "req0_data[48]", "req0_data[49]", "req0_data[50]", "req0_data[51]", "req0_data[52]", "req0_data[53]",
+  "req0_data[54]", "req0_data[55]", "req0_data[56]", "req1_data[48]", "req1_data[49]", "req1_data[50]",
+  "req1_data[51]", "req1_data[52]", "req1_data[53]", "req1_data[54]", "req1_data[55]", "req1_data[56]",
+  "req1_data[34]", "req1_data[35]", "req1_data[36]", "req1_data[37]", "req1_data[38]", "req1_data[39]",
+  "snp_data[34]", "snp_data[35]", "snp_data[36]", "snp_data[37]", "snp_data[38]", "snp_data[39]",
+  "snp_data[40]", "snp_data[41]", "snp_data[42]", "snp_data[43]", "snp_data[44]", "snp_data[45]",
+  "snp_data[46]", "snp_data[47]", "snp_data[48]", "snp_data[49]", "snp_data[50]", "snp_data[51]",
+]
+reason = "fields that the interface specification gives as 0 and the design does not read: request bits [56:48] on both channels, request bits [39:34] on channel 1, which takes no configuration packet, and snoop bits [51:34]"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "wb_data[41]", "wb_data[42]", "wb_data[43]", "wb_data[44]", "wb_data[45]", "wb_data[46]",
+  "wb_data[47]",
+]
+reason = "bits [47:41] of the writeback request are 0 in the interface specification"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "req0_rsp_data[30]", "req0_rsp_data[31]", "req0_rsp_data[32]", "req0_rsp_data[33]", "req0_rsp_data[34]", "req0_rsp_data[35]",
+  "req1_rsp_data[8]", "req1_rsp_data[9]", "req1_rsp_data[10]", "req1_rsp_data[11]", "req1_rsp_data[12]", "req1_rsp_data[13]",
+  "req1_rsp_data[14]", "req1_rsp_data[15]", "req1_rsp_data[16]", "req1_rsp_data[17]", "req1_rsp_data[18]", "req1_rsp_data[19]",
+  "req1_rsp_data[20]", "req1_rsp_data[21]", "req1_rsp_data[22]", "req1_rsp_data[23]", "req1_rsp_data[24]", "req1_rsp_data[25]",
+  "req1_rsp_data[26]", "req1_rsp_data[27]", "req1_rsp_data[28]", "req1_rsp_data[29]", "req1_rsp_data[30]", "req1_rsp_data[31]",
+  "req1_rsp_data[32]", "req1_rsp_data[33]", "req1_rsp_data[34]", "req1_rsp_data[35]",
+]
+reason = "response bits [35:32] are 0 in the response packet (Mikeno-L2F interface, 'Response packet'), no payload reaches bits [31:30], nor bits [31:8] on channel 1, which takes no configuration read, so the response merge drives them as constants"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank*.snprsp_data[6]", "u_bank*.snprsp_data[7]"]
+reason = "the bank drives these pins from constants, so its timing view has no arc on them: the two upper bits of the snoop response are 0"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[8]", "scan_in[9]", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped to scan flops after the floorplan and stitched after global placement: chains 8 and 9 through the top's flops, and each bank chain ends in two top flops beside its scan_out port"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "l2f_tag_pipe"
+text = ["CLASS_BAD_REQUEST: begin"]
+reason = "no bank receives a malformed request: the request distribution answers BAD_REQUEST itself and passes a bank only LOOKUP, FILL with S, E or M, UPDATE with a used state, and INJECT (Mikeno-L2F interface, 'Request packet' and 'Bank partition ports'), so the pipeline's own bad-request class is never taken"
