@@ -51,3 +51,6 @@ check-scan-fault:
 	tests/faults/scan_open_se.sh $(CHECKS_FAULTS)/scan/bank/l2f_bank.v $(CHECKS_FAULTS)/scan_open_se.v
 	$(call expect_failure,scan_open_se,SCAN_WORK=$(CHECKS_FAULTS)/scan_open_se \
 	  SCAN_BANK_NETLIST=$(CHECKS_FAULTS)/scan_open_se.v tests/scan/run.sh bank,^FAIL scan chain 0: bit)
+	tests/faults/scan_invert_chain.sh $(CHECKS_FAULTS)/scan/bank/l2f_bank.v $(CHECKS_FAULTS)/scan_invert_chain.v
+	$(call expect_failure,scan_invert_chain,SCAN_WORK=$(CHECKS_FAULTS)/scan_invert_chain \
+	  SCAN_BANK_NETLIST=$(CHECKS_FAULTS)/scan_invert_chain.v tests/scan/run.sh bank,^FAIL scan chain 0: inverted)

@@ -314,6 +314,10 @@ def main():
         polarity = "inverted" if invert else "not inverted"
         print(f"scan chain {number}: {scan_in} to {scan_out}, {len(flops)} flops, {inversions} inversions ({polarity})")
         table.append(f"{number} {len(flops)} {invert}")
+        # The tester takes every chain as it is written, so a chain must give out its pattern uninverted.
+        if invert:
+            print(f"FAIL scan chain {number}: inverted, {inversions} inversions from {scan_in} to {scan_out}")
+            failed = True
 
     # Every scan flop of the top module must sit on one of the chains named. At the top these are all ten, since
     # each bank chain ends in two top flops beside its port. Spare flops, kept for metal-only changes with every
