@@ -346,3 +346,61 @@ test that shows its fix.
        routed pair reads +5.1 ps at FF, which leaves no room to raise the
        bank's minimum input delay from 0, so it stays 0.
      - ``l2f_bank_route_5``; flat timing of the routed pair
+
+Release 1.1 review
+------------------
+
+The plan for the first change after release 1.0, a sticky ``wb_sent`` bit in
+``STATUS`` made in the metal layers with spare cells, was read against the
+released RTL, flow, scan and clock structure. Four findings changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 35 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A ``STATUS`` write with bit 5 is accepted in cycle A, waits behind a
+       request for a busy bank and acts in A+3. With ``wb_valid`` high only
+       in A+1, a clear at acceptance leaves the bit set, and a clear when
+       the sequencer acts erases it. The clear's cycle was undefined at the
+       ports.
+     - high
+     - The clear acts in cycle C, two cycles before the write's ``CFG_OK``
+       is valid at the port, which is the read rule's reference cycle. A
+       writeback in C wins.
+     - ``test=wb_sent``: the clear held in channel 0's queue behind a
+       lookup of a busy bank, with writebacks in C-1 and C+1
+   * - E2
+     - The one spare flop has only ``QN``. Stitched into chain 8 or 9 it
+       inverts the chain, and the cure at the chain's end cell is a resize,
+       which a metal-only change may not make.
+     - high
+     - The next scan input takes the true output of the spare inverter that
+       also gives ``wb_sent_q`` to the logic. The scan check now fails on any
+       inverted chain.
+     - scan shift of the changed top, ``make eco-check-scan``; planted fault
+       ``scan_invert_chain``
+   * - E3
+     - Incremental routing moves neighbours and clock trunks, which a
+       ``[frozen]`` table of base layers alone does not see, with 5.3 ps of
+       hold and 6.4 ps of setup left.
+     - high
+     - The changed nets are routed in a scratch session in which every other
+       net is held as fixed special wiring, then spliced into the database.
+       ``[frozen]`` keeps the clock tree (one new sink excepted) and the
+       layers from V5 to M9, and grants no exception for spare names.
+     - ``[frozen]`` of ``l2f_top_wb_sent``; flat timing of the changed top
+   * - E4
+     - The nearest clock leaf may be a pick register's, held about 35 ps
+       late, which breaks hold from ``wb_valid_q`` (clocked near 265 ps at
+       FF).
+     - high
+     - The flop hangs on ``clknet_leaf_21_clk_quarter1``, an undelayed leaf
+       that clocks ``u_flush_seq``, and its scan neighbours are on the same
+       leaf. The script stops on a leaf of the pick tree.
+     - hold at FF in sign-off and flat timing, leaf named in the run record

@@ -79,3 +79,65 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sum
 	  do-6_final.sdc do-6_report do-gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+
+# CHECKS OF THE CHANGE IN CI
+.PHONY: ci-function-wb-sent check-reset-x-wb-sent
+ci-function-wb-sent: eco-sources
+	signoff run signoff/l2f_top_wb_sent.toml --only lock,design,bench,coverage -j $(CI_JOBS) \
+	  --out $(CI_WORK)/wb_sent_function
+
+check-reset-x-wb-sent: eco-sources
+	RESET_X_WORK=$(CHECKS_WORK)/reset_x_wb_sent tests/reset_x/run.sh $(ECO_SRC)/rtl
+
+# SIGN-OFF OF THE CHANGE
+# The change's own configuration: the same locked limits, its [frozen] table against the routed top of
+# release 1.0 and its own goals. It reads the bank's views, GDS and sign-off report as the top's does.
+ECO_SIGNOFF_OUT = build/signoff/l2f_top_$(ECO_VARIANT)
+ECO_SIGNOFF_FILES = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST) $(ECO_START) \
+	signoff/l2f_top_$(ECO_VARIANT).toml signoff/l2f_top.limits.toml designs/l2f_top_$(ECO_VARIANT).json \
+	constraints/l2f_top_func.sdc constraints/l2f_top_shift.sdc $(TOP_BANK_GDS) $(TOP_BANK_VIEWS) $(TOP_BANK_REPORT) \
+	$(ECO_SRC)/sources.sum $(wildcard signoff/pending)
+ECO_SIGNOFF_VARS = -D bank_views=$(TOP_VIEWS) -D bank_gds=$(TOP_BANK_GDS) -D bank_report=$(TOP_BANK_REPORT)
+
+.PHONY: eco-signoff eco-record
+eco-signoff: $(ECO_SIGNOFF_OUT)/report.json
+
+$(ECO_WORK)/signoff.sum: FORCE | $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_SIGNOFF_FILES) </dev/null > $@.new
+	@$(call keep_if_changed,$@)
+
+$(ECO_SIGNOFF_OUT)/report.json: $(ECO_WORK)/signoff.sum
+	signoff run signoff/l2f_top_$(ECO_VARIANT).toml --out $(ECO_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) \
+	  $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_WORK)/signoff.log | tail -40
+	test -f $@
+
+eco-record:
+	signoff run signoff/l2f_top_$(ECO_VARIANT).toml --record --only $(RECORD_CHECKS),ir \
+	  --out build/release/record_$(ECO_VARIANT) -j $(TOP_SIGNOFF_JOBS) $(ECO_SIGNOFF_VARS)
+
+# OWN CHECKS OF THE CHANGED TOP
+# Flat timing in both modes, the clock report with the new sink, the hold, SLVT and floorplan shares, the
+# scan shift through every chain at its new length, and the reset check on the patched RTL. They read an
+# extraction of the changed top of their own, beside the bank's extraction of the release 1.0 build.
+ECO_TARGETS_WORK = build/targets/$(ECO_VARIANT)
+ECO_TARGETS = TOP_VARIANT=$(ECO_VARIANT) TARGETS_WORK=$(ECO_TARGETS_WORK) \
+	TARGETS_TOP_RUN=$(ECO_TARGETS_WORK)/extracted/l2f_top TARGETS_BANK_RUN=$(TARGETS_EXTRACTED)/l2f_bank
+
+.PHONY: eco-extract eco-checks eco-check-scan eco-target-ir
+eco-extract: $(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory targets-extract-top $(ECO_TARGETS)
+	$(MAKE) --no-print-directory targets-extract-bank
+
+eco-checks: eco-extract
+	@$(MAKE) --no-print-directory -k flat-timing clock-report target-hold target-slvt target-floorplan \
+	  check-reset-x-wb-sent $(ECO_TARGETS)
+
+eco-check-scan: $(ECO_RESULTS)/6_final.odb
+	SCAN_WORK=$(CHECKS_WORK)/scan_$(ECO_VARIANT) SCAN_BANK_NETLIST=$(BANK_ECO_RESULTS)/6_final.v \
+	  SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v tests/scan/run.sh top
+
+# The IR split reads the sign-off reports of the change and of the bank.
+eco-target-ir:
+	$(MAKE) --no-print-directory target-ir TARGETS_WORK=$(ECO_TARGETS_WORK) TARGETS_TOP_RUN=$(ECO_SIGNOFF_OUT) \
+	  TARGETS_BANK_RUN=$(BANK_SIGNOFF_OUT)

@@ -13,6 +13,37 @@ synth = "build/eco/wb_sent/synth/results/asap7/l2f_top/base/1_2_yosys.v"
 odb = "build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.odb"
 gds = "build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.gds"
 
+# The change is made in the metal layers on the routed top of release 1.0, whose base layers, cells,
+# places, ports, pins, outline and clock tree it keeps, and it uses no layer from V5 up.
+[frozen]
+start = "build/l2f_top/results/asap7/l2f_top/eco/6_final.odb"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_11_flop_0"]
+reason = "the spare flop that holds wb_sent_q is the one new sink of the clock tree: its clock pin moves from its cluster's tie cell to the undelayed leaf clknet_leaf_21_clk_quarter1, which clocks u_flush_seq"
+
+# No cell is added, removed, moved or resized: the change takes spares where they stand. It routes again
+# the 23 nets that flow/l2f_top/wb_sent.py names and no other.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 23
+
 [[mode]]
 name = "func"
 sdc = ["constraints/l2f_top_func.sdc"]

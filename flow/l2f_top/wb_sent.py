@@ -20,6 +20,26 @@ ROUTED_WIRES = os.path.join(WORK, "routed_wires.json")
 ROUTED_DEF = os.path.join(WORK, "routed.def")
 ROUTE_LAYERS = "M2-M5"
 
+# KEEP-OUTS
+# The router holds the changed nets to end-of-line and corner spacing from its own wires, but not from the
+# corners and line ends of fixed special wiring, and sign-off's routing check found 13 such violations on
+# the first routes of this change (layer, x and y in um, with the held net). A keep-out of 50 nm on each
+# spot, on its layer alone, moves the changed wire there and leaves the held one as it is.
+KEEP_OUTS = [
+    ("M3", 188.685, 120.493),   # u_flush_seq/_0005_ line end beside spare_13_low
+    ("M3", 197.811, 112.831),   # bank_err_valid[2] corner beside wb_sent_valid
+    ("M3", 352.251, 167.070),   # hold_pin_2_38808_net
+    ("M3", 191.043, 125.040),   # net17612 beside the status write
+    ("M3", 192.915, 122.093),   # u_flush_seq/_0445_ beside the status read
+    ("M3", 215.415, 112.939),   # u_rsp_merge/_1693_
+    ("M3", 352.287, 150.558),   # u_wb_buffer/_03015_
+    ("M3", 284.067, 112.459),   # u_wb_buffer/_04638_
+    ("M2", 352.033, 185.319),   # u_wb_buffer/_00256_ beside spare_24_low
+    ("M2", 193.206, 113.499),   # net13475 beside wb_sent_clear_n
+    ("M2", 284.208, 112.653),   # u_wb_buffer/net11763 beside wb_sent_valid
+]
+KEEP_OUT_HALF = 0.025
+
 
 def fail(message):
     print(f"FAIL wb_sent: {message}", flush=True)
@@ -80,20 +100,26 @@ def patch():
     odb.read_db(db, os.environ["ECO_START_ODB"])
     block = db.getChip().getBlock()
     changed = set()
+    created = set()
+    losing = set()
+    added = {}
 
     def connect(iterm, net):
         old = iterm.getNet()
         if old is not None:
             changed.add(old.getName())
+            losing.add(old.getName())
             iterm.disconnect()
         iterm.connect(net)
         changed.add(net.getName())
+        added.setdefault(net.getName(), []).append([iterm.getInst().getName(), iterm.getMTerm().getName()])
 
     def new_net(name):
         if block.findNet(name) is not None:
             fail(f"net {name} exists already")
         net = odb.dbNet_create(block, name)
         net.setSigType("SIGNAL")
+        created.add(name)
         return net
 
     # ANCHORS IN THE RELEASED NETLIST
@@ -237,16 +263,24 @@ def patch():
                 fail(f"{name}/{iterm.getMTerm().getName()} is left open")
     for tie in ties.values():
         tie.setDoNotTouch(True)
+    # A net that only gains pins keeps its wires and is given a branch to them. Every other changed net,
+    # new or with a pin taken away, loses its wires and is routed whole.
+    changes = {}
     for name in sorted(changed):
         net = find_net(block, name)
-        if net.getWire() is not None:
+        branch = name not in created and name not in losing
+        changes[name] = {"kind": "branch" if branch else "route", "added": added.get(name, [])}
+        if not branch and net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         net.clearGuides()
     with open(CHANGED_NETS, "w") as output:
-        output.write("\n".join(sorted(changed)) + "\n")
+        json.dump(changes, output, indent=1)
     odb.write_db(db, PATCHED_ODB)
     odb.write_def(block, PATCHED_DEF)
-    print(f"wb_sent: {len(taken)} spares taken, {len(changed)} nets to route: {' '.join(sorted(changed))}")
+    branches = sorted(name for name, change in changes.items() if change["kind"] == "branch")
+    print(f"wb_sent: {len(taken)} spares taken, {len(changed)} nets changed, {len(branches)} of them only "
+          f"gain pins and keep their wires: {' '.join(branches)}")
+    print(f"wb_sent: routed whole: {' '.join(sorted(set(changed) - set(branches)))}")
 
 
 # ROUTE
@@ -259,11 +293,40 @@ def route():
     design = Design(tech)
     design.readDef(PATCHED_DEF)
     block = design.getBlock()
-    changed = set(open(CHANGED_NETS).read().split())
+    changes = json.load(open(CHANGED_NETS))
+
+    # BRANCHES
+    # The new pins of a net that only gains pins move, in this session, to a net of their own with the
+    # net's existing pin nearest to them (the anchor), while the net's wires stay held. The router then
+    # lays the branch from the anchor to the new pins, and the splice adds it to the net's wires.
+    branches = {}
+    for name, change in changes.items():
+        if change["kind"] != "branch":
+            continue
+        net = find_net(block, name)
+        pins = [pin(find_inst(block, instance), terminal) for instance, terminal in change["added"]]
+        centre_x = sum(iterm.getBBox().xCenter() for iterm in pins) / len(pins)
+        centre_y = sum(iterm.getBBox().yCenter() for iterm in pins) / len(pins)
+        others = [iterm for iterm in net.getITerms()
+                  if [iterm.getInst().getName(), iterm.getMTerm().getName()] not in change["added"]]
+        if not others:
+            fail(f"{name} has no pin of its own to branch from")
+        anchor = min(others, key=lambda iterm: abs(iterm.getBBox().xCenter() - centre_x)
+                     + abs(iterm.getBBox().yCenter() - centre_y))
+        branch = odb.dbNet_create(block, f"wb_sent_branch_{len(branches)}")
+        branch.setSigType(net.getSigType())
+        for iterm in pins + [anchor]:
+            iterm.disconnect()
+            iterm.connect(branch)
+        branches[name] = (branch, anchor.getBBox())
+        print(f"wb_sent: {name} branches from {anchor.getInst().getName()}/{anchor.getMTerm().getName()} "
+              f"to {len(pins)} new pins")
 
     held = 0
     for net in block.getNets():
-        if net.getName() in changed or net.isSpecial():
+        name = net.getName()
+        if net.isSpecial() or name.startswith("wb_sent_branch_") or \
+                (name in changes and changes[name]["kind"] == "route"):
             continue
         wire = net.getWire()
         if wire is not None:
@@ -285,7 +348,14 @@ def route():
             odb.dbWire_destroy(wire)
         net.setSpecial()
         held += 1
-    print(f"wb_sent: {held} nets held, {len(changed)} to route")
+    routed = [name for name, change in changes.items() if change["kind"] == "route"]
+    print(f"wb_sent: {held} nets held, {len(routed)} routed whole, {len(branches)} branches")
+
+    units = block.getDbUnitsPerMicron()
+    for layer_name, x, y in KEEP_OUTS:
+        layer = block.getDataBase().getTech().findLayer(layer_name)
+        odb.dbObstruction_create(block, layer, round((x - KEEP_OUT_HALF) * units), round((y - KEEP_OUT_HALF) * units),
+                                 round((x + KEEP_OUT_HALF) * units), round((y + KEEP_OUT_HALF) * units))
 
     threads = os.environ.get("ECO_THREADS", "8")
     for command in [
@@ -300,13 +370,14 @@ def route():
             fail(f"{command}: {design.evalTclString('set eco_message')}")
 
     wires = {}
-    for name in sorted(changed):
-        net = block.findNet(name)
+    for name in sorted(changes):
+        net = branches[name][0] if name in branches else find_net(block, name)
         if net.getWire() is None:
             if net.getITermCount() + net.getBTermCount() < 2:
                 continue
             fail(f"the router left {name} without a wire")
-        wires[name] = {"steps": decode(net.getWire()), "shapes": shapes(net.getWire())}
+        wires[name] = {"steps": decode(net.getWire()), "shapes": shapes(net.getWire()),
+                       "stream": stream(net.getWire())}
     with open(ROUTED_WIRES, "w") as output:
         json.dump(wires, output, indent=0)
     design.writeDef(ROUTED_DEF)
@@ -318,18 +389,15 @@ def route():
 
 
 # A wire's opcodes, with every point, via and patch, so that the splice can encode the same wire into the
-# patched database. A patch (RECT) is kept relative to the point before it, as the encoder takes it.
+# patched database.
 def decode(wire):
     steps = []
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
-    point = None
     while True:
         opcode = decoder.next()
         if opcode == odb.dbWireDecoder.END_DECODE:
             return steps
-        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            point = decoder.getPoint()[:2]
         if opcode == odb.dbWireDecoder.PATH:
             steps.append(["path", decoder.getLayer().getName(), decoder.getWireType()])
         elif opcode == odb.dbWireDecoder.JUNCTION:
@@ -347,15 +415,21 @@ def decode(wire):
         elif opcode == odb.dbWireDecoder.VIA:
             steps.append(["via", decoder.getJunctionId(), decoder.getVia().getName()])
         elif opcode == odb.dbWireDecoder.RECT:
-            shape = odb.dbShape()
-            wire.getShape(decoder.getJunctionId(), shape)
-            box = shape.getBox()
-            steps.append(["rect", box.xMin() - point[0], box.yMin() - point[1], box.xMax() - point[0],
-                          box.yMax() - point[1]])
+            # The decoder gives a patch's offsets only through references, which Python lacks, so they are
+            # read from the wire's data, where the patch's opcode holds the first and the three after it
+            # the rest.
+            index = decoder.getJunctionId()
+            steps.append(["rect", *[wire.getData(index + offset) for offset in range(4)]])
         elif opcode in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE):
             continue
         else:
             fail(f"wire opcode {opcode} is not handled")
+
+
+# The raw opcodes and data of a wire. Both sessions read the same technology LEF, so layers and vias carry
+# the same numbers, and a spliced wire must equal the router's word for word.
+def stream(wire):
+    return [[wire.getOpcode(index), wire.getData(index)] for index in range(wire.length())]
 
 
 def shapes(wire):
@@ -379,19 +453,27 @@ def splice():
     odb.read_db(db, PATCHED_ODB)
     block = db.getChip().getBlock()
     tech = db.getTech()
-    changed = set(open(CHANGED_NETS).read().split())
+    changes = json.load(open(CHANGED_NETS))
     wires = json.load(open(ROUTED_WIRES))
 
-    for name in sorted(changed):
+    for name in sorted(changes):
         net = find_net(block, name)
+        branch = changes[name]["kind"] == "branch"
         if name not in wires:
             if net.getITermCount() + net.getBTermCount() < 2:
                 continue
             fail(f"the changed net {name} has no route")
-        if net.getWire() is not None:
-            fail(f"the changed net {name} kept a wire")
         encoder = odb.dbWireEncoder()
-        encoder.begin(odb.dbWire_create(net))
+        if branch:
+            if net.getWire() is None:
+                fail(f"{name} lost its wires")
+            before = shapes(net.getWire())
+            encoder.append(net.getWire())
+        else:
+            if net.getWire() is not None:
+                fail(f"the changed net {name} kept a wire")
+            before = []
+            encoder.begin(odb.dbWire_create(net))
         junctions = {}
         for step in wires[name]["steps"]:
             kind = step[0]
@@ -421,16 +503,28 @@ def splice():
             elif kind == "rect":
                 encoder.addRect(*step[1:5])
         encoder.end()
-        if shapes(net.getWire()) != wires[name]["shapes"]:
+        if shapes(net.getWire()) != sorted(before + wires[name]["shapes"]):
+            fail(f"the wire of {name} differs from the router's after the splice")
+        if not branch and stream(net.getWire()) != wires[name]["stream"]:
             fail(f"the wire of {name} differs from the router's after the splice")
 
-    # Every changed net must reach each of its pins.
-    for name in sorted(changed):
+    # Every changed net must have wires, and on each of its pins a wire or a via from the pin's layer.
+    landing = {"M1": ("M1", "VIA12"), "M2": ("M2", "VIA12", "VIA23")}
+    for name in sorted(changes):
         net = find_net(block, name)
         if net.getITermCount() + net.getBTermCount() < 2:
             continue
         if net.getWire() is None:
             fail(f"the changed net {name} has no route")
+        wire_shapes = shapes(net.getWire())
+        for iterm in net.getITerms():
+            pin_box = iterm.getBBox()
+            layers = {geometry.getTechLayer().getName() for mpin in iterm.getMTerm().getMPins()
+                      for geometry in mpin.getGeometry() if geometry.getTechLayer() is not None}
+            names = tuple(name for layer in layers for name in landing.get(layer, (layer,)))
+            if not any(box[0].startswith(names) and box[1] <= pin_box.xMax() and box[3] >= pin_box.xMin()
+                       and box[2] <= pin_box.yMax() and box[4] >= pin_box.yMin() for box in wire_shapes):
+                fail(f"{name} does not reach {iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
     results = os.environ["ECO_RESULTS"]
     odb.write_db(db, os.path.join(results, "5_route.odb"))
     print(f"wb_sent: wires of {len(wires)} nets spliced into {results}/5_route.odb")

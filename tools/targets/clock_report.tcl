@@ -28,8 +28,9 @@ set srams [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fa
 set flops {}
 foreach pin [all_registers -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    # Spare flops for metal-only changes hold their clock pin at a tie cell.
-    if {[regexp {(^|/)spare_[0-9]+_} [get_full_name [get_cells -of_objects $pin]]]} continue
+    # Spare flops for metal-only changes hold their clock pin at a tie cell. One that a change has taken
+    # is clocked, and counts as any other sink.
+    if {[regexp {(^|/)spare_[0-9]+_} [get_full_name [get_cells -of_objects $pin]]] && [insertion $pin] eq ""} continue
     if {$cell ne "fakeram_256x64" && ![string match ICG* $cell]} {
         lappend flops $pin
     }
