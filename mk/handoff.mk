@@ -47,6 +47,13 @@ handoff_corner_libs = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
 # $(1) level, $(2) corner: SS and FF go into the hand-off, TT stays with its session
 handoff_spef = $(if $(filter $(HANDOFF_SPEF_CORNERS),$(2)),$(HANDOFF_WORK)/$(1),$(HANDOFF_SESSIONS))/$(1)_$(2).spef
 
+# The SPEF header carries the time it was written, which leaves the date empty so that the file's sum
+# repeats between builds. $(1) SPEF
+define handoff_spef_date
+	sed -i '0,/^\*DATE "/s/^\*DATE ".*"$$/*DATE ""/' $(1)
+	grep -q '^\*DATE ""$$' $(1) || { echo "FAIL hand-off: no date line in $(1)"; exit 1; }
+endef
+
 # $(1) files, $(2) settings
 define handoff_stamp
 	@mkdir -p $(@D)
@@ -89,6 +96,7 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_SESSIONS)/l2f_top_%.done): $(HANDOFF_SESSIONS)/l2f
 	  VIEW_NAME=l2f_top_$* VIEW_REQUIRE_ROUTED=1 \
 	  VIEW_SPEF=$(abspath $(call handoff_spef,l2f_top,$*)) \
 	  $(if $(filter SS,$*),VIEW_LEF=$(abspath $(HANDOFF_TOP))/l2f_top.lef)
+	$(call handoff_spef_date,$(call handoff_spef,l2f_top,$*))
 	touch $@
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_TOP)/l2f_top_%.lib): $(HANDOFF_TOP)/l2f_top_%.lib: $(HANDOFF_SESSIONS)/l2f_top_%.done \
@@ -153,6 +161,7 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_BANK)/l2f_bank_%.lib): $(HANDOFF_BANK)/l2f_bank_%.
 	  VIEW_NAME=l2f_bank_$* VIEW_LIB=$(abspath $@) VIEW_REQUIRE_ROUTED=1 VIEW_PIN_SLEW=$(BANK_PIN_SLEW) \
 	  VIEW_SPEF=$(abspath $(call handoff_spef,l2f_bank,$*)) \
 	  $(if $(filter SS,$*),VIEW_LEF=$(abspath $(HANDOFF_BANK))/l2f_bank.lef)
+	$(call handoff_spef_date,$(call handoff_spef,l2f_bank,$*))
 
 $(HANDOFF_BANK)/l2f_bank.lef: $(HANDOFF_BANK)/l2f_bank_SS.lib
 $(HANDOFF_SPEF_CORNERS:%=$(HANDOFF_BANK)/l2f_bank_%.spef): $(HANDOFF_BANK)/l2f_bank_%.spef: $(HANDOFF_BANK)/l2f_bank_%.lib

@@ -107,10 +107,12 @@ $(ECO_WORK)/signoff.sum: FORCE | $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST)
 	@sha256sum $(ECO_SIGNOFF_FILES) </dev/null > $@.new
 	@$(call keep_if_changed,$@)
 
+# As at the top, a copy of the report goes where the IR-split fault of a release run reads it.
 $(ECO_SIGNOFF_OUT)/report.json: $(ECO_WORK)/signoff.sum
 	signoff run signoff/l2f_top_$(ECO_VARIANT).toml --out $(ECO_SIGNOFF_OUT) -j $(TOP_SIGNOFF_JOBS) \
 	  $(ECO_SIGNOFF_VARS) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_WORK)/signoff.log | tail -40
 	test -f $@
+	mkdir -p $(TARGETS_RUNS)/l2f_top_$(ECO_VARIANT) && cp $@ $(TARGETS_RUNS)/l2f_top_$(ECO_VARIANT)/report.json
 
 eco-record:
 	signoff run signoff/l2f_top_$(ECO_VARIANT).toml --record --only $(RECORD_CHECKS),ir \
@@ -125,7 +127,8 @@ ECO_TARGETS = TOP_VARIANT=$(ECO_VARIANT) TARGETS_WORK=$(ECO_TARGETS_WORK) \
 	TARGETS_TOP_RUN=$(ECO_TARGETS_WORK)/extracted/l2f_top TARGETS_BANK_RUN=$(TARGETS_EXTRACTED)/l2f_bank
 
 .PHONY: eco-extract eco-checks eco-check-scan eco-target-ir
-eco-extract: $(ECO_RESULTS)/6_final.odb
+# The databases are read where they stand, as in mk/targets.mk, so that no check here starts a flow stage.
+eco-extract:
 	$(MAKE) --no-print-directory targets-extract-top $(ECO_TARGETS)
 	$(MAKE) --no-print-directory targets-extract-bank
 
@@ -133,7 +136,7 @@ eco-checks: eco-extract
 	@$(MAKE) --no-print-directory -k flat-timing clock-report target-hold target-slvt target-floorplan \
 	  check-reset-x-wb-sent $(ECO_TARGETS)
 
-eco-check-scan: $(ECO_RESULTS)/6_final.odb
+eco-check-scan:
 	SCAN_WORK=$(CHECKS_WORK)/scan_$(ECO_VARIANT) SCAN_BANK_NETLIST=$(BANK_ECO_RESULTS)/6_final.v \
 	  SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v tests/scan/run.sh top
 
@@ -141,3 +144,56 @@ eco-check-scan: $(ECO_RESULTS)/6_final.odb
 eco-target-ir:
 	$(MAKE) --no-print-directory target-ir TARGETS_WORK=$(ECO_TARGETS_WORK) TARGETS_TOP_RUN=$(ECO_SIGNOFF_OUT) \
 	  TARGETS_BANK_RUN=$(BANK_SIGNOFF_OUT)
+
+# HAND-OFF OF RELEASE 1.1
+# The views of the changed top, written as release 1.0's are, into a folder of their own. The change keeps
+# the abstract, so the top's LEF written from it must equal release 1.0's in every line but the note that
+# names its database, and the hand-off then carries release 1.0's file itself. The bank's views are
+# written again from the same bank database.
+ECO_HANDOFF = build/handoff_$(ECO_VARIANT)
+ECO_HANDOFF_VARS = HANDOFF_WORK=$(ECO_HANDOFF) TOP_VARIANT=$(ECO_VARIANT)
+ECO_VIEWS = views/release_1_1
+
+.PHONY: eco-handoff eco-handoff-commit
+eco-handoff:
+	$(MAKE) --no-print-directory -j3 handoff $(ECO_HANDOFF_VARS)
+	$(MAKE) --no-print-directory $(HANDOFF_TOP)/l2f_top.lef
+	@if ! cmp -s $(ECO_HANDOFF)/l2f_top/l2f_top.lef $(HANDOFF_TOP)/l2f_top.lef; then \
+	  tail -n +2 $(ECO_HANDOFF)/l2f_top/l2f_top.lef > $(ECO_HANDOFF)/l2f_top_lef_body.new; \
+	  tail -n +2 $(HANDOFF_TOP)/l2f_top.lef > $(ECO_HANDOFF)/l2f_top_lef_body.release_1_0; \
+	  cmp $(ECO_HANDOFF)/l2f_top_lef_body.new $(ECO_HANDOFF)/l2f_top_lef_body.release_1_0 \
+	    || { echo "FAIL hand-off: the changed top's LEF differs from release 1.0's"; exit 1; }; \
+	  cp $(HANDOFF_TOP)/l2f_top.lef $(ECO_HANDOFF)/l2f_top/l2f_top.lef; \
+	fi
+	@echo "PASS hand-off: the changed top's LEF equals release 1.0's"
+	$(MAKE) --no-print-directory $(ECO_HANDOFF)/MANIFEST $(ECO_HANDOFF_VARS)
+
+eco-handoff-commit: eco-handoff
+	@mkdir -p $(ECO_VIEWS)
+	cp $(addprefix $(ECO_HANDOFF)/l2f_top/,l2f_top.lef $(HANDOFF_CORNERS:%=l2f_top_%.lib) \
+	  $(HANDOFF_CORNERS:%=l2f_top_%_early.lib)) $(ECO_HANDOFF)/MANIFEST $(ECO_VIEWS)/
+
+# The changed top's models and early copies against flat timing of the changed top.
+ECO_MODEL_VARS = MODEL_CHECK_WORK=build/model_check_$(ECO_VARIANT) \
+	MODEL_TOP_SS=$(ECO_HANDOFF)/l2f_top/l2f_top_SS.lib MODEL_TOP_FF=$(ECO_HANDOFF)/l2f_top/l2f_top_FF.lib \
+	MODEL_TOP_SS_EARLY=$(ECO_HANDOFF)/l2f_top/l2f_top_SS_early.lib \
+	MODEL_TOP_FF_EARLY=$(ECO_HANDOFF)/l2f_top/l2f_top_FF_early.lib \
+	TARGETS_TOP_RUN=$(ECO_TARGETS_WORK)/extracted/l2f_top TARGETS_BANK_RUN=$(TARGETS_EXTRACTED)/l2f_bank
+
+.PHONY: eco-check-model eco-own
+eco-check-model:
+	$(MAKE) --no-print-directory check-model-top $(ECO_MODEL_VARS)
+
+eco-own:
+	@$(MAKE) --no-print-directory -k eco-checks eco-check-model eco-check-scan
+
+# FULL SIGN-OFF OF RELEASE 1.1
+# After release 1.0's levels (make signoff): the change from the routed top, its extraction and hand-off,
+# its sign-off, and its own checks.
+.PHONY: signoff-change
+signoff-change: signoff-top
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-extract
+	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory -k eco-own eco-target-ir

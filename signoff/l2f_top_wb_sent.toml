@@ -23,7 +23,7 @@ except = ["spare_11_flop_0"]
 reason = "the spare flop that holds wb_sent_q is the one new sink of the clock tree: its clock pin moves from its cluster's tie cell to the undelayed leaf clknet_leaf_21_clk_quarter1, which clocks u_flush_seq"
 
 # No cell is added, removed, moved or resized: the change takes spares where they stand. It routes again
-# the 23 nets that flow/l2f_top/wb_sent.py names and no other.
+# the 32 nets that flow/l2f_top/wb_sent.py names and no other.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 23
+max = 32
 
 [[mode]]
 name = "func"
@@ -111,3 +111,143 @@ reason = "the top's flops are swapped to scan flops after the floorplan and stit
 module = "l2f_tag_pipe"
 text = ["CLASS_BAD_REQUEST: begin"]
 reason = "no bank receives a malformed request: the request distribution answers BAD_REQUEST itself and passes a bank only LOOKUP, FILL with S, E or M, UPDATE with a used state, and INJECT (Mikeno-L2F interface, 'Request packet' and 'Bank partition ports'), so the pipeline's own bad-request class is never taken"
+
+# FAULTS
+# The top's planted faults, on the change's own checks and files. The reset check runs on the patched copy
+# of the RTL, which make takes from rtl/ with the fault in it.
+[[fault]]
+name = "reset_x_entry_valid"
+build = "tests/faults/reset_x_entry_valid.sh build/faults/reset_x_rtl && cp build/faults/reset_x_rtl/l2f_wb_buffer.sv rtl/l2f_wb_buffer.sv"
+command = "make check-reset-x-wb-sent"
+says = "FAIL reset_x: wb_valid unknown"
+
+[[fault]]
+name = "targets_flat_fast_clock"
+build = "tests/faults/targets_flat_fast_clock.sh constraints/l2f_top_func.sdc build/faults/fast_clock.sdc && cp build/faults/fast_clock.sdc constraints/l2f_top_func.sdc"
+command = "make flat-timing TOP_VARIANT=wb_sent TARGETS_WORK=build/targets/wb_sent TARGETS_TOP_RUN=build/targets/wb_sent/extracted/l2f_top TARGETS_BANK_RUN=build/targets/extracted/l2f_bank"
+says = "FAIL setup func SS: WNS -"
+release = true
+needs = [
+  "build/targets/wb_sent/extracted/l2f_top/layout/final.v", "build/targets/wb_sent/extracted/l2f_top/parasitics/SS.spef",
+  "build/targets/wb_sent/extracted/l2f_top/parasitics/FF.spef", "build/targets/extracted/l2f_bank/layout/final.v",
+  "build/targets/extracted/l2f_bank/parasitics/SS.spef", "build/targets/extracted/l2f_bank/parasitics/FF.spef",
+]
+
+[[fault]]
+name = "targets_flat_no_bank_spef"
+build = "tests/faults/targets_flat_no_bank_spef.sh build/targets/extracted/l2f_bank build/faults/no_bank_spef && rm -r build/targets/extracted/l2f_bank && mv build/faults/no_bank_spef build/targets/extracted/l2f_bank"
+command = "make flat-timing TOP_VARIANT=wb_sent TARGETS_WORK=build/targets/wb_sent TARGETS_TOP_RUN=build/targets/wb_sent/extracted/l2f_top TARGETS_BANK_RUN=build/targets/extracted/l2f_bank"
+says = "FAIL no routed bank"
+release = true
+needs = [
+  "build/targets/wb_sent/extracted/l2f_top/layout/final.v", "build/targets/wb_sent/extracted/l2f_top/parasitics/SS.spef",
+  "build/targets/wb_sent/extracted/l2f_top/parasitics/FF.spef", "build/targets/extracted/l2f_bank/layout/final.v",
+  "build/targets/extracted/l2f_bank/parasitics/SS.spef", "build/targets/extracted/l2f_bank/parasitics/FF.spef",
+]
+
+[[fault]]
+name = "targets_clock_open_sram"
+build = "tests/faults/targets_clock_open_sram.sh build/targets/extracted/l2f_bank build/faults/open_sram && rm -r build/targets/extracted/l2f_bank && mv build/faults/open_sram build/targets/extracted/l2f_bank"
+command = "make clock-report TOP_VARIANT=wb_sent TARGETS_WORK=build/targets/wb_sent TARGETS_TOP_RUN=build/targets/wb_sent/extracted/l2f_top TARGETS_BANK_RUN=build/targets/extracted/l2f_bank"
+says = "FAIL 8 flop or SRAM clock pins reached by no clock"
+release = true
+needs = [
+  "build/targets/wb_sent/extracted/l2f_top/layout/final.v", "build/targets/wb_sent/extracted/l2f_top/parasitics/SS.spef",
+  "build/targets/wb_sent/extracted/l2f_top/parasitics/FF.spef", "build/targets/extracted/l2f_bank/layout/final.v",
+  "build/targets/extracted/l2f_bank/parasitics/SS.spef", "build/targets/extracted/l2f_bank/parasitics/FF.spef",
+]
+
+[[fault]]
+name = "targets_hold_excess"
+build = "tests/faults/targets_hold_excess.sh build/l2f_bank/results/asap7/l2f_bank/eco/6_final.odb build/faults/hold_excess.odb build/faults/hold_excess_logs && mv build/faults/hold_excess.odb build/l2f_bank/results/asap7/l2f_bank/eco/6_final.odb"
+command = "make target-hold TOP_VARIANT=wb_sent TARGETS_WORK=build/targets/wb_sent"
+says = "FAIL l2f_bank: hold buffers"
+needs = ["build/l2f_bank/results/asap7/l2f_bank/eco/6_final.odb", "build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.odb"]
+
+[[fault]]
+name = "targets_slvt_swap"
+build = "tests/faults/targets_slvt_swap.sh build/l2f_bank/results/asap7/l2f_bank/eco/6_final.odb build/faults/slvt_swap.odb && mv build/faults/slvt_swap.odb build/l2f_bank/results/asap7/l2f_bank/eco/6_final.odb"
+command = "make target-slvt TOP_VARIANT=wb_sent TARGETS_WORK=build/targets/wb_sent"
+says = "FAIL l2f_bank:"
+needs = ["build/l2f_bank/results/asap7/l2f_bank/eco/6_final.odb", "build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.odb"]
+
+[[fault]]
+name = "targets_floorplan_wide_channel"
+build = "tests/faults/targets_floorplan_wide_channel.sh build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.odb build/faults/wide_channel.odb && mv build/faults/wide_channel.odb build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.odb"
+command = "make target-floorplan TOP_VARIANT=wb_sent TARGETS_WORK=build/targets/wb_sent"
+says = "FAIL south row: channel u_bank2 to u_bank3"
+needs = ["build/l2f_bank/results/asap7/l2f_bank/base/3_place.odb", "build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.odb"]
+
+[[fault]]
+name = "targets_ir_bank_over"
+build = "tests/faults/targets_ir_bank_over.sh build/targets/runs"
+command = "make target-ir TARGETS_WORK=build/targets/wb_sent TARGETS_TOP_RUN=build/targets/runs/l2f_top_wb_sent TARGETS_BANK_RUN=build/targets/runs/l2f_bank"
+says = "FAIL l2f_bank: static drop 1.600%"
+release = true
+needs = ["build/targets/runs/l2f_top_wb_sent/report.json", "build/targets/runs/l2f_bank/report.json"]
+
+# E2: mask_q[2] shifting from the spare flop's QN in place of the spare inverter's output inverts chain 8.
+[[fault]]
+name = "scan_spare_inverted"
+build = "tests/faults/scan_spare_inverted.sh build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.v build/faults/spare_inverted.v && mv build/faults/spare_inverted.v build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.v"
+command = "make eco-check-scan"
+says = "FAIL scan chain 8: inverted"
+needs = ["build/l2f_top/results/asap7/l2f_top/wb_sent/6_final.v", "build/l2f_bank/results/asap7/l2f_bank/eco/6_final.v"]
+
+[[fault]]
+name = "model_shifted_arc"
+build = "tests/faults/model_shifted_arc.sh build/handoff_wb_sent/l2f_top/l2f_top_SS.lib build/handoff_wb_sent/l2f_top/l2f_top_SS.lib"
+command = "make eco-check-model"
+says = "more than 5.0 ps off flat timing"
+release = true
+needs = [
+  "build/handoff_wb_sent/l2f_top/l2f_top_SS.lib", "build/handoff_wb_sent/l2f_top/l2f_top_FF.lib",
+  "build/handoff_wb_sent/l2f_top/l2f_top_SS_early.lib", "build/handoff_wb_sent/l2f_top/l2f_top_FF_early.lib",
+  "build/targets/wb_sent/extracted/l2f_top/layout/final.v", "build/targets/wb_sent/extracted/l2f_top/parasitics/SS.spef",
+  "build/targets/wb_sent/extracted/l2f_top/parasitics/FF.spef", "build/targets/extracted/l2f_bank/layout/final.v",
+  "build/targets/extracted/l2f_bank/parasitics/SS.spef", "build/targets/extracted/l2f_bank/parasitics/FF.spef",
+]
+
+[[fault]]
+name = "model_early_shifted_arc"
+build = "tests/faults/model_shifted_arc.sh build/handoff_wb_sent/l2f_top/l2f_top_SS_early.lib build/handoff_wb_sent/l2f_top/l2f_top_SS_early.lib --earliest"
+command = "make eco-check-model"
+says = "clock to output (early), SS: 1 of"
+release = true
+needs = [
+  "build/handoff_wb_sent/l2f_top/l2f_top_SS.lib", "build/handoff_wb_sent/l2f_top/l2f_top_FF.lib",
+  "build/handoff_wb_sent/l2f_top/l2f_top_SS_early.lib", "build/handoff_wb_sent/l2f_top/l2f_top_FF_early.lib",
+  "build/targets/wb_sent/extracted/l2f_top/layout/final.v", "build/targets/wb_sent/extracted/l2f_top/parasitics/SS.spef",
+  "build/targets/wb_sent/extracted/l2f_top/parasitics/FF.spef", "build/targets/extracted/l2f_bank/layout/final.v",
+  "build/targets/extracted/l2f_bank/parasitics/SS.spef", "build/targets/extracted/l2f_bank/parasitics/FF.spef",
+]
+
+# Hand-off views of release 1.1: the committed copies equal what make eco-handoff just built from the
+# changed top. The LEF is release 1.0's, which the hand-off checks the changed top against.
+[[rebuilt]]
+committed = "views/release_1_1/l2f_top.lef"
+built = "build/handoff_wb_sent/l2f_top/l2f_top.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/l2f_top_SS.lib"
+built = "build/handoff_wb_sent/l2f_top/l2f_top_SS.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/l2f_top_TT.lib"
+built = "build/handoff_wb_sent/l2f_top/l2f_top_TT.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/l2f_top_FF.lib"
+built = "build/handoff_wb_sent/l2f_top/l2f_top_FF.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/l2f_top_SS_early.lib"
+built = "build/handoff_wb_sent/l2f_top/l2f_top_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/l2f_top_TT_early.lib"
+built = "build/handoff_wb_sent/l2f_top/l2f_top_TT_early.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/l2f_top_FF_early.lib"
+built = "build/handoff_wb_sent/l2f_top/l2f_top_FF_early.lib"

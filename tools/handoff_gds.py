@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-# Copies a level's final GDS into the hand-off, byte for byte, once it is seen to hold its blocks. The flow's
-# merge leaves a block's cell empty when the block's GDS is missing, and still writes the file.
+# Copies a level's final GDS into the hand-off once it is seen to hold its blocks. The flow's merge leaves a
+# block's cell empty when the block's GDS is missing, and still writes the file.
 import argparse
 import os
-import shutil
 import sys
 
 import klayout.db as db
@@ -51,8 +50,19 @@ def main():
             print(f"FAIL {args.source}: {error}")
         return 1
 
+    # The flow's GDS carries the dates it was written on, so the copy is written again without them, and its
+    # sum repeats between builds of the same database.
     partial = args.target + ".new"
-    shutil.copyfile(args.source, partial)
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(partial, options)
+    copy = db.Layout()
+    copy.read(partial)
+    if sorted(cell.name for cell in copy.each_cell()) != sorted(cell.name for cell in layout.each_cell()) \
+            or copy.cell(args.top).bbox() != layout.cell(args.top).bbox():
+        print(f"FAIL {args.target}: the copy differs from {args.source} in its cells or outline")
+        return 1
     os.replace(partial, args.target)
     size = top.bbox()
     print(f"{args.target}: {args.top}, {size.width() * layout.dbu:.3f} x {size.height() * layout.dbu:.3f} um"

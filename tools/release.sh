@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # The release run (make release): both levels from the committed sources to GDS, their hand-off views, and
-# each level's sign-off as a release run (signoff run --release), then the project's own checks.
+# each level's sign-off as a release run (signoff run --release), then the project's own checks. Release
+# 1.1 follows on the same build: the metal-only change on the routed top of release 1.0, its hand-off
+# views, its own sign-off configuration as a release run, and its own checks.
 #
 # A release compares its figures with runs/signoff.csv and may not write them, so each level first gets a
 # run of the checks that give the recorded figures, with --record (make bank-record, top-record). The bench's
@@ -97,7 +99,42 @@ step target_ir m target-ir TARGETS_TOP_RUN=build/targets/runs/l2f_top TARGETS_BA
 # time limits in the first release run and were not judged.
 step scan_shift m -k check-scan-final
 
-for level in l2f_bank l2f_top; do
+# RELEASE 1.1
+# The change starts from the routed top of release 1.0 built above, and its views go under views/release_1_1.
+refresh_change_views() {
+  local file
+  for file in l2f_top.lef l2f_top_SS.lib l2f_top_TT.lib l2f_top_FF.lib l2f_top_SS_early.lib l2f_top_TT_early.lib \
+      l2f_top_FF_early.lib MANIFEST; do
+    local built=build/handoff_wb_sent/l2f_top/$file
+    [ "$file" = MANIFEST ] && built=build/handoff_wb_sent/MANIFEST
+    if [ ! -f "$built" ]; then
+      echo "FAIL views: $built was not built"; return 1
+    fi
+    if ! cmp -s "$built" "views/release_1_1/$file"; then
+      echo "views/release_1_1/$file differs from the release build: replaced" | tee -a "$OUT/views_changed.txt"
+      cp "$built" "views/release_1_1/$file"
+    fi
+  done
+}
+change_build() {
+  m eco-sources && m eco-synth && m eco-final && m eco-extract && m eco-handoff
+}
+step change_build change_build || failed=1
+if [ "$failed" = 0 ]; then
+  step views_change refresh_change_views || failed=1
+  step change_record m eco-record
+  ( step change_checks nice -n 5 make --no-print-directory -k eco-checks eco-check-model; \
+    echo $? > "$OUT/change_checks.rc" ) &
+  change_pid=$!
+  step change_signoff m eco-signoff SIGNOFF_FLAGS=--release TOP_SIGNOFF_JOBS="$TOP_JOBS"
+  tail -3 "$OUT/change_signoff.log"
+  wait "$change_pid"
+  [ "$(cat "$OUT/change_checks.rc" 2>/dev/null)" = 0 ] || failed=1
+  step change_target_ir m eco-target-ir
+  step change_scan_shift m eco-check-scan
+fi
+
+for level in l2f_bank l2f_top l2f_top_wb_sent; do
   /usr/bin/python3 - "$level" <<'EOF' | tee -a "$OUT/verdicts.txt"
 import json, sys
 level = sys.argv[1]
@@ -112,6 +149,7 @@ print(f"{level}: SIGNOFF {data.get('verdict')}, release {data.get('release')}, {
 EOF
 done
 grep -q "SIGNOFF PASS" <(grep l2f_bank "$OUT/verdicts.txt") || failed=1
-grep -q "SIGNOFF PASS" <(grep l2f_top "$OUT/verdicts.txt") || failed=1
+grep -q "SIGNOFF PASS" <(grep "^l2f_top:" "$OUT/verdicts.txt") || failed=1
+grep -q "SIGNOFF PASS" <(grep "^l2f_top_wb_sent:" "$OUT/verdicts.txt") || failed=1
 echo "release: steps in $OUT/steps.tsv, exit $failed"
 exit "$failed"

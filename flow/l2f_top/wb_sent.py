@@ -22,8 +22,8 @@ ROUTE_LAYERS = "M2-M5"
 
 # KEEP-OUTS
 # The router holds the changed nets to end-of-line and corner spacing from its own wires, but not from the
-# corners and line ends of fixed special wiring, and sign-off's routing check found 13 such violations on
-# the first routes of this change (layer, x and y in um, with the held net). A keep-out of 50 nm on each
+# corners and line ends of fixed special wiring, and sign-off's routing check found such violations on the
+# first routes of this change (layer, x and y in um, with the held net). A keep-out of 50 nm on each
 # spot, on its layer alone, moves the changed wire there and leaves the held one as it is.
 KEEP_OUTS = [
     ("M3", 188.685, 120.493),   # u_flush_seq/_0005_ line end beside spare_13_low
@@ -37,8 +37,24 @@ KEEP_OUTS = [
     ("M2", 352.033, 185.319),   # u_wb_buffer/_00256_ beside spare_24_low
     ("M2", 193.206, 113.499),   # net13475 beside wb_sent_clear_n
     ("M2", 284.208, 112.653),   # u_wb_buffer/net11763 beside wb_sent_valid
+    ("M3", 186.903, 124.981),   # u_flush_seq/net12451 beside cfg_data[5]
+    ("M3", 364.131, 124.397),   # u_wb_buffer/net12867 beside the repeaters
+    ("M3", 341.667, 125.040),   # u_wb_buffer/_00321_
+    ("M3", 333.279, 125.040),   # u_wb_buffer/_09726_
+    ("M3", 256.239, 104.047),   # u_snoop_dist/net15692
+    ("M3", 206.955, 103.273),   # u_wb_buffer/net15849
+    ("M3", 367.011, 125.021),   # u_wb_buffer/net13260 beside net13417
+    ("M3", 370.395, 125.021),   # u_wb_buffer/net13424 beside net13417
+    ("M4", 320.819, 114.780),   # u_wb_buffer/net11755 line end
+    ("M4", 320.459, 119.388),   # u_wb_buffer/net11847 line end
+    ("M4", 368.216, 125.244),   # u_wb_buffer/net14335 line end beside net13417
 ]
 KEEP_OUT_HALF = 0.025
+
+# NEIGHBOURS ROUTED AGAIN
+# An unchanged net whose held wire leaves a spare's pin no access is routed again with the changed nets.
+# The M2 wire of u_wb_buffer/net13417 crosses the output pin of spare_18_buffer on every track.
+NEIGHBOURS = ["u_wb_buffer/net13417"]
 
 
 def fail(message):
@@ -165,7 +181,8 @@ def patch():
     # NAND2s on all but one or two tracks, and the router found no way into the AO22's pins without moving
     # them. The sticky bit therefore takes cluster 11, 8 um south, whose AO22 and inverters have free
     # tracks, and the read path the NOR2 and an inverter of cluster 13 beside the response register.
-    # Cluster 24 lies beside the writeback port register, 250 um east along the spine.
+    # Cluster 24 lies beside the writeback port register, 250 um east along the spine, and clusters 18, 10,
+    # 09 and 04 on the way.
     taken = {}
     ties = {}
     for name, master in [
@@ -179,7 +196,11 @@ def patch():
         ("spare_13_nor2", "NOR2x1_ASAP7_75t_L"),        # response bit 5 with the read, inverted
         ("spare_13_inverter_1", "INVx1_ASAP7_75t_L"),
         ("spare_24_inverter_0", "INVx1_ASAP7_75t_L"),   # wb_valid from its register's QN
-        ("spare_24_buffer", "BUFx2_ASAP7_75t_L"),       # drives wb_valid along the spine
+        ("spare_24_buffer", "BUFx2_ASAP7_75t_L"),       # wb_valid repeaters, east to west along the spine
+        ("spare_18_buffer", "BUFx2_ASAP7_75t_L"),
+        ("spare_10_buffer", "BUFx2_ASAP7_75t_L"),
+        ("spare_09_buffer", "BUFx2_ASAP7_75t_L"),
+        ("spare_04_buffer", "BUFx2_ASAP7_75t_L"),
     ]:
         inst = find_inst(block, name)
         if inst.getMaster().getName() != master:
@@ -197,12 +218,16 @@ def patch():
         taken[name] = inst
 
     # WRITEBACK VALID ALONG THE SPINE
-    valid_near = new_net("u_flush_seq/wb_sent_valid_near")
-    valid = new_net("u_flush_seq/wb_sent_valid")
+    # The writeback port register lies 250 um from the flop, and one buffer over that length gave 1.02 ns
+    # of slew at SS. Five spare buffers, 50 to 72 um apart, carry wb_valid to the flop.
+    valid = new_net("u_flush_seq/wb_sent_valid_0")
     connect(pin(taken["spare_24_inverter_0"], "A"), writeback_n)
-    connect(pin(taken["spare_24_inverter_0"], "Y"), valid_near)
-    connect(pin(taken["spare_24_buffer"], "A"), valid_near)
-    connect(pin(taken["spare_24_buffer"], "Y"), valid)
+    connect(pin(taken["spare_24_inverter_0"], "Y"), valid)
+    for stage, cluster in enumerate(["24", "18", "10", "09", "04"]):
+        repeater = taken[f"spare_{cluster}_buffer"]
+        connect(pin(repeater, "A"), valid)
+        valid = new_net(f"u_flush_seq/wb_sent_valid_{stage + 1}")
+        connect(pin(repeater, "Y"), valid)
 
     # STICKY BIT
     # next = reset_n & (wb_valid | (wb_sent_q & ~(status_write & cfg_data[5])))
@@ -266,9 +291,10 @@ def patch():
     # A net that only gains pins keeps its wires and is given a branch to them. Every other changed net,
     # new or with a pin taken away, loses its wires and is routed whole.
     changes = {}
+    changed.update(NEIGHBOURS)
     for name in sorted(changed):
         net = find_net(block, name)
-        branch = name not in created and name not in losing
+        branch = name not in created and name not in losing and name not in NEIGHBOURS
         changes[name] = {"kind": "branch" if branch else "route", "added": added.get(name, [])}
         if not branch and net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
