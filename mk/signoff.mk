@@ -4,7 +4,7 @@
 .PHONY: signoff signoff-bank signoff-top signoff-own views release bank-record top-record
 
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-bank signoff-top signoff-own
+	@$(MAKE) --no-print-directory -k signoff-bank signoff-top signoff-own signoff-change
 
 # Each level's sign-off reads what make builds beside the flow: its faults check reads the extracted copies
 # of the final databases (targets-extract-*) and, at the top, the hand-off models; its rebuilt check
