@@ -197,3 +197,14 @@ signoff-change: signoff-top
 	$(MAKE) --no-print-directory eco-handoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory -k eco-own eco-target-ir
+
+# The change's own paths at SS (setup) and FF (hold), for its run record
+.PHONY: eco-paths
+eco-paths:
+	@mkdir -p $(ECO_TARGETS_WORK)
+	@for corner in SS FF; do \
+	  TARGETS_CORNER=$$corner TARGETS_TOP_RUN=$(ECO_TARGETS_WORK)/extracted/l2f_top \
+	  TARGETS_BANK_RUN=$(TARGETS_EXTRACTED)/l2f_bank $(TARGETS_STA) tools/targets/change_paths.tcl \
+	    > $(ECO_TARGETS_WORK)/change_paths_$$corner.log 2>&1 || exit 1; \
+	  grep -E '^(clock|worst|path|FAIL)' $(ECO_TARGETS_WORK)/change_paths_$$corner.log; \
+	done
