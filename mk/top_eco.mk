@@ -208,3 +208,15 @@ eco-paths:
 	    > $(ECO_TARGETS_WORK)/change_paths_$$corner.log 2>&1 || exit 1; \
 	  grep -E '^(clock|worst|path|FAIL)' $(ECO_TARGETS_WORK)/change_paths_$$corner.log; \
 	done
+
+# Picture of the changed area, the changed nets drawn over the cells (runs/l2f_top_wb_sent_1.png)
+ECO_PICTURE ?= runs/l2f_top_wb_sent_1.png
+.PHONY: eco-picture
+eco-picture:
+	python3 -c 'import json, sys; print("\n".join(sorted(json.load(open(sys.argv[1])))))' \
+	  $(ECO_LAYOUT_WORK)/changed_nets.json > $(ECO_LAYOUT_WORK)/changed_nets.txt
+	python3 tools/def_nets.py $(ECO_RESULTS)/6_final.def $(ECO_LAYOUT_WORK)/changed_nets.def \
+	  --nets $(ECO_LAYOUT_WORK)/changed_nets.txt
+	$(PYTHON_EXE) tools/layout_picture.py $(ECO_RESULTS)/6_final.def $(ECO_PICTURE) --width 900 \
+	  --highlight $(ECO_LAYOUT_WORK)/changed_nets.def --zoom 176 100 210 132 \
+	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(TOP_LEFS) $(TOP_VIEWS)/l2f_bank.lef

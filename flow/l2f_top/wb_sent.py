@@ -15,7 +15,7 @@ from openroad import Design, Tech
 WORK = os.environ["ECO_WORK"]
 PATCHED_ODB = os.path.join(WORK, "patched.odb")
 PATCHED_DEF = os.path.join(WORK, "patched.def")
-CHANGED_NETS = os.path.join(WORK, "changed_nets.txt")
+CHANGED_NETS = os.path.join(WORK, "changed_nets.json")
 ROUTED_WIRES = os.path.join(WORK, "routed_wires.json")
 ROUTED_DEF = os.path.join(WORK, "routed.def")
 ROUTE_LAYERS = "M2-M5"
