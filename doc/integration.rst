@@ -758,6 +758,9 @@ enables every clock gate.
      - top flops in the northern half of the spine
      - 1,737
 
+In release 1.1 chain 8 holds the spare flop that keeps ``STATUS`` bit 5 and
+is 1,739 flops long; every other chain keeps its length.
+
 The lengths were counted by the chain trace of ``tests/scan/scan_chains.py``
 on the globally placed top and bank of ``l2f_top_place_8`` (commit c453303),
 and the flow's own stitch reports the same. The scan shift simulation
@@ -829,12 +832,47 @@ A metal-only change uses them as follows:
 - Take the wires off the changed nets alone, route them again on the
   routed database, and run the level's sign-off again.
 
-The base layers stay as they were. No script makes such a change yet. The
-ECO stages (``make bank-eco``, ``make top-eco``) route again only the nets
-that lost their wires, which a metal-only change needs too, but they also
-resize and add cells and place fillers again, which changes the base layers.
-A change inside a bank changes the bank's GDS, which is merged into the
-top's, so both levels must be signed off again.
+The base layers stay as they were. The ECO stages (``make bank-eco``,
+``make top-eco``) resize and add cells and place fillers again, which changes
+the base layers, so a metal-only change is a script of its own. A change
+inside a bank changes the bank's GDS, which is merged into the top's, so both
+levels must be signed off again.
+
+Release 1.1 is such a change at the top (``flow/l2f_top/wb_sent.py``, run
+``l2f_top_wb_sent_1``). It took 15 of the top's 250 spares, listed below, and
+left the other 235 as they were, among them 49 of the 50 spare flops.
+
+.. list-table:: Spares taken by release 1.1
+   :header-rows: 1
+
+   * - cells
+     - at (um)
+     - function
+   * - ``spare_11_flop_0``
+     - 192.1, 113.9
+     - ``wb_sent_q``, on clock leaf ``clknet_leaf_21_clk_quarter1`` and on
+       chain 8 between ``u_flush_seq/mask_q[3]`` and ``u_flush_seq/mask_q[2]``
+   * - ``spare_11_inverter_0``
+     - 192.7, 113.7
+     - ``wb_sent_q`` from the flop's ``QN``, also the next scan input
+   * - ``spare_11_nand2_0``, ``spare_11_nand2_1``, ``spare_11_inverter_1``,
+       ``spare_11_ao22``
+     - 192.4 to 192.9, 112.9 to 113.7
+     - next state: set by ``wb_valid``, cleared by a ``STATUS`` write with
+       bit 5, and reset
+   * - ``spare_11_nor2``, ``spare_13_nor2``, ``spare_13_inverter_1``
+     - 192.7, 113.1 and 188.7 to 188.9, 120.7 to 121.2
+     - ``STATUS`` read of bit 5 into ``rsp_data_q[5]``
+   * - ``spare_24_inverter_0``, ``spare_24_buffer``, ``spare_18_buffer``,
+       ``spare_10_buffer``, ``spare_09_buffer``, ``spare_04_buffer``
+     - from 352.6, 185.0 to 206.9, 104.0
+     - ``wb_valid`` from its port register to the flop, 250 um along the
+       spine
+
+The script edits the netlist of the routed top of release 1.0 by name, checks
+each net it takes against the cells that synthesis gave it, and routes the
+changed nets alone, on M2 to M5, while every other net keeps its wires. The
+abstract (LEF) of the changed top is release 1.0's, byte for byte.
 
 SRAM model
 ----------
@@ -878,9 +916,12 @@ the final databases: the top's signed-off variant and the bank's ECO round.
 The top's models take the bank's models that the top was signed off
 against. Every file but the GDS names the script and the database that it
 came from, in a first comment line or, in Liberty, in the library's
-``comment``. The GDS files are the flow's own, copied byte for byte, and the
-top's is copied only once it holds eight instances of a non-empty
-``l2f_bank``.
+``comment``. The GDS files are the flow's own, written again by KLayout
+without the dates that the flow puts in, and the top's is copied only once it
+holds eight instances of a non-empty ``l2f_bank``. The SPEF files carry an
+empty ``*DATE``. Every hand-off file therefore has the same sum in every build
+of the same databases. The flow's own GDS files, named among the sources at
+the end of the manifest, still carry their dates.
 
 .. list-table::
    :header-rows: 1
@@ -976,9 +1017,26 @@ come from the clean build of release 1.0 (``l2f_top_release_1_0_run_2``
 after its ECO round, with the bank of ``l2f_bank_route_5``, which that build
 gives byte for byte), and ``l2f_top_release_1_0_run_4`` built them again
 byte for byte, with the early copies, and wrote the manifest. The top's LEF
-is the same as route 5's, and its Liberty models are that build's. The GDS
-and SPEF files carry the date they were written, so their sums change with
-every build.
+is the same as route 5's, and its Liberty models are that build's. Since the
+GDS and SPEF files are written without dates, the manifest in ``views/`` is
+that of a build on the commit that made the change
+(``l2f_top_wb_sent_1``), whose LEF and Liberty files equal the committed
+ones.
+
+Release 1.1 has hand-off views of its own, written the same way from the
+changed top by ``make eco-handoff`` into ``build/handoff_wb_sent``. They
+differ from release 1.0's as follows:
+
+- ``STATUS`` bit 5 reads the writeback-sent bit (the interface
+  specification, "Configuration registers").
+- Chain 8 is one flop longer (1,739).
+- The Liberty models' arcs moved by less than 1 ps, from the loads that the
+  change added to the reset, scan enable and configuration nets.
+- The LEF is release 1.0's file, which the hand-off checks against the
+  abstract written from the changed top.
+
+``make eco-handoff-commit`` copies the LEF, Liberty files and manifest to
+``views/release_1_1``.
 
 We check each level's models against flat timing of the level with its
 parasitics (``make check-model``): for the worst five arcs of each interface,

@@ -266,3 +266,44 @@ response of its last snoop, when that snoop held slot 5 of the snoop table.
 The interface now gives the cycle of that release, and the ``credit`` run
 catches it. The scores come from runs with coverage and mutants at both
 levels on commit 553dd1b.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``STATUS`` bit 5, writeback sent. The frozen bench and
+model stay as they are, and ``eco/wb_sent`` holds patches of both, written
+from the interface specification ("Configuration registers"), which
+``make eco-sources`` applies to a copy beside the patched RTL. The patched
+model predicts bit 5 cycle by cycle: it keeps the last cycles with
+``wb_valid`` high and the clear cycles, each clear at two cycles before the
+write's ``CFG_OK``, and every ``STATUS`` read in every run checks bit 5
+against it. The patched bench's random traffic also clears bit 5 with half of
+its ``STATUS`` writes. Two runs are added to the nine, and
+``designs/l2f_top_wb_sent.json`` lists the eleven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - ``wb_sent``
+     - read in the first ready cycle after power-up (0); a clear with no
+       writeback near it; set by a writeback and held over eight reads; a
+       writeback in C-1, C, C+1, C and C+1, and C-1 and C+1, where C is the
+       clear cycle; the clear held in channel 0's queue behind a lookup of a
+       busy bank (four ``FILLED`` responses owed), with writebacks in C-1 and
+       C+1 and none in C; a ``CTRL`` start, a refused start and a flush's
+       completion with the bit set and with it clear
+   * - ``wb_sent_reset``
+     - reads in the first ready cycle after power-up, after a one-cycle reset
+       with the bit set, and after a reset in mid-flush taken after 40
+       writebacks; set again by a writeback after a reset
+
+The configuration ``l2f_top_wb_sent`` runs the eleven runs on the patched RTL
+with 100% line and branch coverage, and the four bench figures are release
+1.0's (flush 2.000 cycles per line, clean sweep 526, snoop latency 8, credit
+to request 2). Both new runs fail on the release 1.0 RTL (bit 5 reads 0 where
+1 is expected), and we saw them fail on five wrong RTLs in scratch copies,
+kept nowhere: a clear at acceptance, a clear that wins over a writeback in C,
+a ``CTRL`` start that clears, a clear one cycle late, and a bit that reset
+leaves set.

@@ -31,3 +31,4 @@ l2f_top_release_1_0,top,eco,3.4,0.0,5.1,0,,4046.0,d79e513,clean rebuild on the s
 l2f_top_release_1_0_run_2,top,eco,6.4,0.0,5.7,0,0,4043.0,b7b0639,"clean rebuild of cfbc7a6 (release 1.0, second run): top placed, clocked and routed on the bank's in-context models; 12 threads; tree split found no net over the limit; before its ECO round setup -16.91 ps and 3 output pins over the slew limit; ECO round: 3 repeaters, 17 resized, 5 hold buffers, 67 nets routed again; flat func setup +6.4 ps at SS, hold +5.3 ps at FF; figures from its record run; SIGNOFF PASS with --release (32 checks); DRC on 226 of 1128 windows"
 l2f_top_release_1_0_run_3,top,eco,6.4,0.0,5.7,0,0,4043.0,85509a6,"unattended make release from a clean clone of 85509a6 in 2 h 54 min, exit 0: the top of l2f_top_release_1_0_run_2 again byte for byte before and after its ECO round; SIGNOFF PASS l2f_bank (30 checks) and l2f_top (32) as release runs; own checks and scan shift on the ECO-round netlists pass"
 l2f_top_release_1_0_run_4,top,eco,6.4,0.0,5.7,0,0,4043.0,9522c81,"unattended make release from a clean clone of 9522c81 (early copies of the top's timing models for hold) in 2 h 53 min, exit 0: the top of l2f_top_release_1_0_run_2 again byte for byte before and after its ECO round, and the bank's ECO-round database of run 2; SIGNOFF PASS l2f_bank (30 checks) and l2f_top (32, faults 10 of 10) as release runs; own checks, early model checks and scan shift pass; views unchanged"
+l2f_top_wb_sent_1,top,wb_sent,6.4,0.0,5.7,0,0,4043.0,80c722f,"release 1.1 metal-only change on the routed top of release 1.0: 15 spares, 32 nets rerouted on M2 to M5 with every other net held; SIGNOFF PASS l2f_top_wb_sent (32 checks; frozen: no cell added, removed, moved or resized, V5 to M9 unchanged), l2f_top and l2f_bank on the same build; own checks pass"

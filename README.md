@@ -35,6 +35,39 @@ byte for byte, its recorded figures and its views. The bank is the
 signed-off bank of run `l2f_bank_route_5`, whose views and recorded figures
 every clean build gives unchanged.
 
+## Release 1.1
+
+Release 1.1 adds `STATUS` bit 5, writeback sent: it is set from the cycle
+after `wb_valid` is high at the port, held, and cleared by a `STATUS` write
+with bit 5 set two cycles before that write's `CFG_OK` (the interface
+specification, "Configuration registers"). Release 1.0 reads the bit as 0.
+The change is made in the metal layers of the routed top of release 1.0 with
+15 of its 250 spare cells (`flow/l2f_top/wb_sent.py`), and the RTL, model and
+bench changes are patches in `eco/wb_sent` that make applies to a copy.
+Chain 8 is one flop longer (1,739), and the hand-off LEF is release 1.0's.
+
+**Status: signed off on the build of commit 80c722f; the release run is to
+come.** On a clean build of the committed sources, whose release 1.0
+databases equal `l2f_top_release_1_0_run_4`'s byte for byte, the change gave
+`SIGNOFF PASS l2f_top_wb_sent` (32 checks), beside `SIGNOFF PASS l2f_top`
+and `SIGNOFF PASS l2f_bank`, all with `--record` (record
+`runs/l2f_top_wb_sent_1.rst`). `make release`, which builds release 1.0 and
+then the change from a clean checkout and signs off all three configurations
+as release runs, has not been run for release 1.1 yet.
+
+| target | specification | release 1.1 | run |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 | 0, 0, 0, 0 (`frozen`: base layers, placement, ports, pins, outline, clock tree but the new sink, and V5 to M9 unchanged) | `l2f_top_wb_sent_1` |
+| nets routed again | those the change names | 32, on M2 to M5 | same |
+| setup at SS, hold | 941 ps, 30 and 10 ps uncertainty | sign-off +6.4 ps, +5.7 ps in both modes | same |
+| flat timing | same | `func` setup +6.4 ps at SS, hold +5.5 ps at FF; `shift` +7.49 ns, +5.7 ps | `make eco-checks` |
+| clock insertion, skew | 595 ps, 100 ps | 490.8 ps at SS, skew 84.3 ps over 26,412 pins with the new sink | same |
+| hold buffers, SLVT | 10%, 25% | 4.51% and 1.4% of the top | same |
+| static IR drop | 2.0% at the top | 1.18% `VDD`, 1.40% `VSS` | sign-off |
+| scan shift | every chain, none inverted | passes, chain 8 at 1,739 | `make eco-check-scan` |
+| bench figures | as release 1.0 | 2.000, 526, 8, 2, with 11 runs and 100% coverage | sign-off |
+| top LEF | release 1.0's | equal byte for byte | `make eco-handoff` |
+
 ## Targets and results
 
 Each figure names the run that made it. Sign-off figures are the `signoff`
@@ -126,7 +159,10 @@ installs the Debian packages it uses.
 | `make handoff` | the hand-off views of both levels into `build/handoff` from the final databases: GDS, LEF, Liberty at SS, TT and FF (the top's also as early copies for hold), SPEF at SS and FF, netlists with and without supply pins, the top's DEF and SDC copies, and a manifest of SHA-256 sums |
 | `make handoff-commit` | copies the LEF, Liberty and manifest of a hand-off build into `views/` |
 | `make bench-depths` | the workload at `VQ_DEPTH` 4 and 8 |
-| `make signoff` | every level from a clean checkout to GDS with its ECO round, the extracted copies and hand-off views that sign-off reads, the sign-off command at each level and the checks above |
+| `make eco-sources`, `make eco-synth` | release 1.1: the patches of `eco/wb_sent` applied to a copy of the RTL, model and bench (`build/eco/wb_sent/src`), and the patched RTL's synthesis, the reference for equivalence |
+| `make eco-layout`, `make eco-final` | release 1.1's metal-only change on the routed top of release 1.0, as the `wb_sent` variant, and the flow's finish steps on it |
+| `make eco-signoff`, `make eco-own`, `make eco-handoff` | release 1.1's sign-off configuration (`signoff/l2f_top_wb_sent.toml`), its own checks (flat timing, clock report, shares, reset, models, scan shift) and its hand-off views (`build/handoff_wb_sent`, committed by `make eco-handoff-commit` to `views/release_1_1`) |
+| `make signoff` | every level from a clean checkout to GDS with its ECO round, the extracted copies and hand-off views that sign-off reads, the sign-off command at each level and the checks above, then release 1.1 the same way |
 | `make release` | the same from a clean checkout with each level's sign-off as a release run (`signoff run --release`) after a run of its recorded checks with `--record` (`make bank-record`, `make top-record`); the bank's runs go beside the top's flow, the committed views and manifest are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
 
 `make test` runs three lists side by side:
@@ -137,7 +173,8 @@ installs the Debian packages it uses.
   `l2f_top`;
 - the flow: the bank through global placement, `signoff run --early` on it,
   the floorplan check on it, and the top's synthesis against views of that
-  bank with `signoff run --early` on the top's netlist.
+  bank with `signoff run --early` on the top's netlist; then release 1.1's
+  reset check and `--only lock,design,bench,coverage` on `l2f_top_wb_sent`.
 
 It ends with a line `N passed, N failed`. On a clean clone of commit
 9522c81 it passed 12 of 12 in 11 minutes with an empty HOME, at the lowest
@@ -157,13 +194,19 @@ under Mutants.
 
 `signoff/pending` is empty. These are open or were not checked:
 
-- The GDS and SPEF files of the hand-off carry the date they were written,
-  so their sums in `views/MANIFEST` change with every build. Between release
-  runs the SPEF files differed only in their date lines, and the GDS files
-  were equal once written again without timestamps
-  (`runs/release_1_0_run_4.rst`).
+- Release 1.1 has not had its release run (`make release`) from a clean
+  checkout yet.
+- The hand-off GDS and SPEF files are now written without dates, so their
+  sums repeat between builds. The flow's own GDS files, which the manifest
+  names among its sources, still carry their dates.
 - The DRC check runs the deck on 226 of the top's 1,128 windows, as the
-  sign-off command draws them; the other windows have not been checked.
+  sign-off command draws them; the other windows have not been checked. On
+  release 1.1 the draw held every window with a wire of the change, but two
+  windows that hold only unchanged wires of a changed net
+  (`u_wb_buffer/_00276_`) were not judged, and no other seed was run.
+- The release 1.1 layout holds 23 keep-outs where sign-off found the router
+  blind to corner and line-end spacing against held wiring. They are spots
+  of earlier routes, so another start database could need others.
 - OpenSTA's `write_timing_model` gives one clock-to-output table per arc,
   the late one, and adds the driver's delay over the SDC's output load on
   top of an arrival already taken with it. Each of the top's clock-to-output
@@ -196,7 +239,7 @@ under Mutants.
 - The hold share script cross-checks the database's hold buffers against the
   base variant's logs only, so the 5 hold buffers of the top's ECO round and
   the bank's traded ones are counted from the database but not from a log.
-- Mutants that survive the bench, each with its reason, are listed under
-  Mutants.
+- Mutants that survive the bench, each with its reason, are listed in the
+  verification note, under Mutants.
 - The scan shift simulation takes 58 s for the bank and 188 s for the top
   in `l2f_top_release_1_0_run_4`, the top's over its 2-minute aim.
