@@ -91,6 +91,7 @@ target-floorplan:
 target-ir:
 	@mkdir -p $(TARGETS_WORK)
 	@/usr/bin/python3 tools/targets/ir_share.py --top-run $(TARGETS_TOP_RUN) --bank-run $(TARGETS_BANK_RUN) \
+	  $(if $(TARGETS_IR_TOP_NAME),--top-name $(TARGETS_IR_TOP_NAME)) \
 	  2>&1 | tee $(TARGETS_WORK)/ir_share.log; exit $${PIPESTATUS[0]}
 
 # ESTIMATES FROM THE FLOW'S DATABASES

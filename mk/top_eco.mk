@@ -143,7 +143,7 @@ eco-check-scan:
 # The IR split reads the sign-off reports of the change and of the bank.
 eco-target-ir:
 	$(MAKE) --no-print-directory target-ir TARGETS_WORK=$(ECO_TARGETS_WORK) TARGETS_TOP_RUN=$(ECO_SIGNOFF_OUT) \
-	  TARGETS_BANK_RUN=$(BANK_SIGNOFF_OUT)
+	  TARGETS_BANK_RUN=$(BANK_SIGNOFF_OUT) TARGETS_IR_TOP_NAME=l2f_top_$(ECO_VARIANT)
 
 # HAND-OFF OF RELEASE 1.1
 # The views of the changed top, written as release 1.0's are, into a folder of their own. The change keeps

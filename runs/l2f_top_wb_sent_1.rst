@@ -86,7 +86,11 @@ nets that only gain pins (reset ``net14278``, scan enable ``net16062``, clock
 leaf 21, ``cfg_data[5]``, the ``STATUS`` write and read, and ``wb_valid``'s
 ``QN``) keep their wires and get a branch from their nearest pin. The router's
 wires are then spliced into the edited database, opcode for opcode, and the
-script checks that every pin of a changed net has a wire or via.
+script checks that every pin of a changed net has a wire or via. The guard
+was seen to stop on a bad input: with the router's wire of
+``u_flush_seq/wb_sent_next`` taken out of its list, the splice ended with
+``FAIL wb_sent: the changed net u_flush_seq/wb_sent_next has no route`` and
+wrote no database.
 
 .. list-table:: Nets routed again (32)
    :header-rows: 1
@@ -187,17 +191,18 @@ the bottom.
 Not done or open
 ----------------
 
-- The DRC check draws 226 of the 1,128 windows. Its draw on this build took
-  all 35 windows that hold a wire of the change
+- The DRC check draws 226 of the 1,128 windows. Its draw on this build (no
+  ``--seed``) took all 35 windows that hold a wire of the change
   (``tools/changed_windows.py``), and 42 of the 44 that hold any wire of a
-  changed net. Windows (34,23) and (35,21), which hold only the unchanged
-  wires of ``u_wb_buffer/_00276_`` near the writeback port, were not judged,
-  and no further seed was run.
+  changed net. The draw of ``--seed 1`` (windows listed, deck stopped before
+  its end) added window (35,21). Window (34,23), which holds only unchanged
+  wires of ``u_wb_buffer/_00276_`` beside the writeback port, has not been
+  judged.
 - The keep-outs are spots of earlier routes that sign-off named. A route of
   another start database could meet new spots, which only sign-off's
   routing check shows.
 - The scan shift simulation of the top ran past its 300 s limit once, beside
-  two sign-off runs, and passed alone.
+  two sign-off runs, and passed in 203 s beside one.
 - ``make release`` from a clean checkout, which builds release 1.0 and then
   the change and signs off all three configurations as release runs, has not
   been run yet.

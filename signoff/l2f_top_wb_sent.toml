@@ -181,7 +181,7 @@ needs = ["build/l2f_bank/results/asap7/l2f_bank/base/3_place.odb", "build/l2f_to
 [[fault]]
 name = "targets_ir_bank_over"
 build = "tests/faults/targets_ir_bank_over.sh build/targets/runs"
-command = "make target-ir TARGETS_WORK=build/targets/wb_sent TARGETS_TOP_RUN=build/targets/runs/l2f_top_wb_sent TARGETS_BANK_RUN=build/targets/runs/l2f_bank"
+command = "make target-ir TARGETS_WORK=build/targets/wb_sent TARGETS_TOP_RUN=build/targets/runs/l2f_top_wb_sent TARGETS_BANK_RUN=build/targets/runs/l2f_bank TARGETS_IR_TOP_NAME=l2f_top_wb_sent"
 says = "FAIL l2f_bank: static drop 1.600%"
 release = true
 needs = ["build/targets/runs/l2f_top_wb_sent/report.json", "build/targets/runs/l2f_bank/report.json"]

@@ -11,6 +11,8 @@ TOTAL = 3.0
 parser = argparse.ArgumentParser()
 parser.add_argument("--top-run", type=Path, default=Path("build/signoff/l2f_top"))
 parser.add_argument("--bank-run", type=Path, default=Path("build/signoff/l2f_bank"))
+# The top's run may be that of another configuration of the same level, such as a metal-only change.
+parser.add_argument("--top-name", default="l2f_top")
 arguments = parser.parse_args()
 
 failures = 0
@@ -23,7 +25,7 @@ def result(ok, text):
         failures += 1
 
 
-def level_drop(level, run):
+def level_drop(level, run, name=None):
     report = run / "report.json"
     if not report.is_file():
         result(False, f"{level}: no signoff run, {report} is missing")
@@ -33,7 +35,7 @@ def level_drop(level, run):
     except json.JSONDecodeError as error:
         result(False, f"{level}: {report} is not readable JSON ({error})")
         return None
-    if data.get("name") != level:
+    if data.get("name") != (name or level):
         result(False, f"{level}: {report} is the run of {data.get('name')}")
         return None
     if data.get("early"):
@@ -58,7 +60,7 @@ def level_drop(level, run):
     return drop
 
 
-top = level_drop("l2f_top", arguments.top_run)
+top = level_drop("l2f_top", arguments.top_run, arguments.top_name)
 bank = level_drop("l2f_bank", arguments.bank_run)
 if top is None or bank is None:
     result(False, "block: not judged, a run is missing")
