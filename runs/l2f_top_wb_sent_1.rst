@@ -194,10 +194,10 @@ Not done or open
 - The DRC check draws 226 of the 1,128 windows. Its draw on this build (no
   ``--seed``) took all 35 windows that hold a wire of the change
   (``tools/changed_windows.py``), and 42 of the 44 that hold any wire of a
-  changed net. The draw of ``--seed 1`` (windows listed, deck stopped before
-  its end) added window (35,21). Window (34,23), which holds only unchanged
-  wires of ``u_wb_buffer/_00276_`` beside the writeback port, has not been
-  judged.
+  changed net. Windows (34,23) and (35,21) hold only unchanged wires of
+  ``u_wb_buffer/_00276_`` beside the writeback port and have not been
+  judged. A run with ``--seed 1`` drew (35,21) but not (34,23), and was
+  stopped before its deck finished.
 - The keep-outs are spots of earlier routes that sign-off named. A route of
   another start database could meet new spots, which only sign-off's
   routing check shows.

@@ -201,9 +201,9 @@ under Mutants.
   names among its sources, still carry their dates.
 - The DRC check runs the deck on 226 of the top's 1,128 windows, as the
   sign-off command draws them; the other windows have not been checked. On
-  release 1.1 the draw held every window with a wire of the change, but one
-  window that holds only unchanged wires of a changed net
-  (`u_wb_buffer/_00276_`) has not been judged by the draws of two seeds.
+  release 1.1 the draw held every window with a wire of the change, but two
+  windows that hold only unchanged wires of a changed net
+  (`u_wb_buffer/_00276_`) have not been judged.
 - The release 1.1 layout holds 23 keep-outs where sign-off found the router
   blind to corner and line-end spacing against held wiring. They are spots
   of earlier routes, so another start database could need others.
