@@ -1,10 +1,3 @@
-# Release 1.1 metal-only change: STATUS bit 5 (wb_sent) on spare cells of the routed top of release 1.0.
-#
-#   openroad -python wb_sent.py patch   start odb -> patched odb and DEF, changed nets without wires
-#   openroad -python wb_sent.py route   patched DEF -> wires of the changed nets, every other net held
-#   openroad -python wb_sent.py splice  patched odb + those wires -> 5_route.odb of the change
-#
-# Paths come from the environment (ECO_START_ODB, ECO_WORK, ECO_RESULTS, ECO_LEFS, ECO_THREADS).
 import json
 import os
 import sys
