@@ -8,7 +8,10 @@ ECO round, top and top ECO round databases were byte for byte those of
 ``l2f_top_release_1_0_run_4``. The layout script is
 ``flow/l2f_top/wb_sent.py`` (``make eco-layout``), and the figures below are
 from the build of commit 80c722f; the commits after it add report targets,
-the picture and documents only.
+the picture and documents, and pass the change's name to the IR split. On
+commit f0ee95c make rebuilt the change from the same start, and its routed
+and final databases and netlist were byte for byte the same, and
+``SIGNOFF PASS l2f_top_wb_sent`` repeated with the same recorded figures.
 
 The change
 ----------

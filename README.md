@@ -51,7 +51,9 @@ come.** On a clean build of the committed sources, whose release 1.0
 databases equal `l2f_top_release_1_0_run_4`'s byte for byte, the change gave
 `SIGNOFF PASS l2f_top_wb_sent` (32 checks), beside `SIGNOFF PASS l2f_top`
 and `SIGNOFF PASS l2f_bank`, all with `--record` (record
-`runs/l2f_top_wb_sent_1.rst`). `make release`, which builds release 1.0 and
+`runs/l2f_top_wb_sent_1.rst`). On commit f0ee95c the layout change was made
+again, byte for byte, and `SIGNOFF PASS l2f_top_wb_sent` repeated with the
+same recorded figures. `make release`, which builds release 1.0 and
 then the change from a clean checkout and signs off all three configurations
 as release runs, has not been run for release 1.1 yet.
 
@@ -177,8 +179,9 @@ installs the Debian packages it uses.
   reset check and `--only lock,design,bench,coverage` on `l2f_top_wb_sent`.
 
 It ends with a line `N passed, N failed`. On a clean clone of commit
-9522c81 it passed 12 of 12 in 11 minutes with an empty HOME, at the lowest
-priority beside the bank's flow of a release build.
+f0ee95c it passed 14 of 14 in 17 minutes with an empty HOME, at the lowest
+priority beside a sign-off run of the top (12 of 12 in 11 minutes on
+9522c81, before release 1.1's two checks).
 
 ## Testbench
 
