@@ -119,8 +119,11 @@ refresh_change_views() {
 change_build() {
   m eco-sources && m eco-synth && m eco-final && m eco-extract && m eco-handoff
 }
-step change_build change_build || failed=1
-if [ "$failed" = 0 ]; then
+# The change goes on when its own build succeeds, even if a check of release 1.0 above failed, so that a
+# release run gives every figure of both releases.
+change_rc=0
+step change_build change_build || { failed=1; change_rc=1; }
+if [ "$change_rc" = 0 ]; then
   step views_change refresh_change_views || failed=1
   step change_record m eco-record
   ( step change_checks nice -n 5 make --no-print-directory -k eco-checks eco-check-model; \
