@@ -220,3 +220,26 @@ eco-picture:
 	$(PYTHON_EXE) tools/layout_picture.py $(ECO_RESULTS)/6_final.def $(ECO_PICTURE) --width 900 \
 	  --highlight $(ECO_LAYOUT_WORK)/changed_nets.def --zoom 176 100 210 132 \
 	  --lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(TOP_LEFS) $(TOP_VIEWS)/l2f_bank.lef
+
+# DRC WINDOWS OF THE CHANGE
+# Sign-off's drc judges a drawn fifth of the top's 10 um windows. The change's sign-off run (no --seed) drew
+# 42 of the 44 windows that hold a wire of a changed net; the runs below add their own draws, and
+# tools/changed_windows.py then fails unless every one of the 44 windows was judged by one of the runs, and
+# each extra run must pass its drc check. Seed 7 draws the two windows left, (34,23) and (35,21): found by
+# starting seeds 1 to 7 and reading which windows each one clipped.
+ECO_DRC_SEEDS ?= 7
+ECO_DRC_JOBS ?= 4
+.PHONY: eco-drc-windows
+eco-drc-windows:
+	@test -f $(ECO_SIGNOFF_OUT)/report.json || { echo "FAIL no sign-off run of the change in $(ECO_SIGNOFF_OUT)"; exit 1; }
+	@for seed in $(ECO_DRC_SEEDS); do \
+	  out=build/signoff/l2f_top_$(ECO_VARIANT)_drc_seed_$$seed; \
+	  signoff run signoff/l2f_top_$(ECO_VARIANT).toml --only drc --seed $$seed -j $(ECO_DRC_JOBS) --out $$out \
+	    $(ECO_SIGNOFF_VARS) > $(ECO_WORK)/drc_seed_$$seed.log 2>&1; \
+	  python3 -c 'import json, sys; status = json.load(open(sys.argv[1]))["checks"]["drc"]["status"]; \
+	    print("drc --seed " + sys.argv[2] + ": " + status); sys.exit(status != "pass")' \
+	    $$out/report.json $$seed || exit 1; \
+	done
+	$(PYTHON_EXE) tools/changed_windows.py $(ECO_LAYOUT_WORK)/routed_wires.json $(ECO_SIGNOFF_OUT)/drc \
+	  $(foreach seed,$(ECO_DRC_SEEDS),build/signoff/l2f_top_$(ECO_VARIANT)_drc_seed_$(seed)/drc) \
+	  --def $(ECO_RESULTS)/6_final.def --nets $(ECO_LAYOUT_WORK)/changed_nets.json

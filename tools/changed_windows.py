@@ -29,7 +29,8 @@ def main():
     parser.add_argument("drc_runs", nargs="*", help="drc folders of sign-off runs")
     parser.add_argument("--units", type=int, default=1000, help="database units per um")
     parser.add_argument("--def", dest="def_file", help="final DEF, to count the whole wires of --nets too")
-    parser.add_argument("--nets", help="file with the changed nets, one a line, as the DEF names them")
+    parser.add_argument("--nets", help="file with the changed nets as the DEF names them: one a line, or the keys of the layout "
+                        "script's changed_nets.json")
     parser.add_argument("--die", nargs=2, type=float, default=[468.72, 234.36], metavar=("WIDTH", "HEIGHT"))
     args = parser.parse_args()
     grid["columns"] = math.ceil(args.die[0] / WINDOW_UM)
@@ -47,7 +48,10 @@ def main():
                     changed.add((column, row))
     print(f"{len(changed)} of the {grid['columns']} x {grid['rows']} windows hold wires of the change")
     if args.def_file:
-        names = set(open(args.nets).read().split())
+        if args.nets.endswith(".json"):
+            names = set(json.load(open(args.nets)))
+        else:
+            names = set(open(args.nets).read().split())
         text = open(args.def_file).read()
         section = text[text.index("\nNETS "):text.index("\nEND NETS")]
         whole = set()
