@@ -191,16 +191,41 @@ the changed nets drawn over the cells: cluster 11 in the middle, the read
 path north of it, and the ``wb_valid`` repeaters leaving to the east along
 the bottom.
 
+DRC windows
+-----------
+
+Sign-off's ``drc`` check judges 226 of the top's 1,128 windows (47 by 24, about
+10 um each), drawn by ``--seed``. ``tools/changed_windows.py`` finds the
+windows that hold a wire of the change from the shapes that the layout
+script routed (35 windows) and those that hold any wire of the 32 changed
+nets in the final DEF (44 windows, the kept wires of branch nets included),
+and reads which windows a run judged from the clips in its ``drc`` folder.
+
+The change's sign-off run (no ``--seed``) judged 42 of the 44: (17,12) (17,13)
+(18,12) (18,13) (19,10) to (19,13), (20,10) to (20,12), (21,10) to (27,10),
+(27,11) to (32,11), (32,12) (33,12) (34,12) (34,21) (34,22), (35,12) to
+(35,20), (36,12) (36,13) (37,12) (37,13). Windows (34,23) and (35,21) hold
+only unchanged wires of the branch net ``u_wb_buffer/_00276_`` beside the
+writeback port.
+
+Seeds 1 to 7 were started and each stopped once its clips were written, to
+read which windows it draws; most of the change's windows come in every
+draw. Seed 1 drew (35,21) but not (34,23); seeds 2 to 6 each left two to
+seven of the 44 out, and seed 7 drew both (34,23) and (35,21), leaving out
+(34,21) and (34,22), which the run without a seed holds. ``make
+eco-drc-windows`` runs ``drc`` with ``--seed 7`` in full and then the window
+count over both runs, which fails unless every one of the 44 windows was
+judged (it was seen to fail with the seed 7 run left out). Run by the make
+target of 58400ea on the change's layout of f0ee95c (which the layout
+script repeats byte for byte), the seed 7 run passed ``drc`` (0 violations, 2,071 s at 4 threads)
+and the count passed: every window that holds a wire of a changed net has
+been judged, by one of the two runs.
+
 Not done or open
 ----------------
 
-- The DRC check draws 226 of the 1,128 windows. Its draw on this build (no
-  ``--seed``) took all 35 windows that hold a wire of the change
-  (``tools/changed_windows.py``), and 42 of the 44 that hold any wire of a
-  changed net. Windows (34,23) and (35,21) hold only unchanged wires of
-  ``u_wb_buffer/_00276_`` beside the writeback port and have not been
-  judged. A run with ``--seed 1`` drew (35,21) but not (34,23), and was
-  stopped before its deck finished.
+- None of the DRC windows of the change is left unjudged (see "DRC windows"
+  above).
 - The keep-outs are spots of earlier routes that sign-off named. A route of
   another start database could meet new spots, which only sign-off's
   routing check shows.

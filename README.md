@@ -69,6 +69,7 @@ as release runs, has not been run for release 1.1 yet.
 | scan shift | every chain, none inverted | passes, chain 8 at 1,739 | `make eco-check-scan` |
 | bench figures | as release 1.0 | 2.000, 526, 8, 2, with 11 runs and 100% coverage | sign-off |
 | top LEF | release 1.0's | equal byte for byte | `make eco-handoff` |
+| DRC of the change's windows | every window that holds a changed net judged | 0 violations; 44 of 44 windows judged by the sign-off run and `--seed 7` | `make eco-drc-windows` |
 
 ## Targets and results
 
@@ -163,6 +164,7 @@ installs the Debian packages it uses.
 | `make bench-depths` | the workload at `VQ_DEPTH` 4 and 8 |
 | `make eco-sources`, `make eco-synth` | release 1.1: the patches of `eco/wb_sent` applied to a copy of the RTL, model and bench (`build/eco/wb_sent/src`), and the patched RTL's synthesis, the reference for equivalence |
 | `make eco-layout`, `make eco-final` | release 1.1's metal-only change on the routed top of release 1.0, as the `wb_sent` variant, and the flow's finish steps on it |
+| `make eco-drc-windows` | release 1.1: sign-off's `drc` with `--seed 7` beside the change's sign-off run, and a count that fails unless every window holding a wire of a changed net was judged |
 | `make eco-signoff`, `make eco-own`, `make eco-handoff` | release 1.1's sign-off configuration (`signoff/l2f_top_wb_sent.toml`), its own checks (flat timing, clock report, shares, reset, models, scan shift) and its hand-off views (`build/handoff_wb_sent`, committed by `make eco-handoff-commit` to `views/release_1_1`) |
 | `make signoff` | every level from a clean checkout to GDS with its ECO round, the extracted copies and hand-off views that sign-off reads, the sign-off command at each level and the checks above, then release 1.1 the same way |
 | `make release` | the same from a clean checkout with each level's sign-off as a release run (`signoff run --release`) after a run of its recorded checks with `--record` (`make bank-record`, `make top-record`); the bank's runs go beside the top's flow, the committed views and manifest are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
@@ -203,10 +205,10 @@ under Mutants.
   sums repeat between builds. The flow's own GDS files, which the manifest
   names among its sources, still carry their dates.
 - The DRC check runs the deck on 226 of the top's 1,128 windows, as the
-  sign-off command draws them; the other windows have not been checked. On
-  release 1.1 the draw held every window with a wire of the change, but two
-  windows that hold only unchanged wires of a changed net
-  (`u_wb_buffer/_00276_`) have not been judged.
+  sign-off command draws them; the other windows have not been checked. For
+  release 1.1, the change's sign-off run and a `drc` run with `--seed 7`
+  (`make eco-drc-windows`) together judged all 44 windows that hold a wire
+  of a changed net (`runs/l2f_top_wb_sent_1.rst`, "DRC windows").
 - The release 1.1 layout holds 23 keep-outs where sign-off found the router
   blind to corner and line-end spacing against held wiring. They are spots
   of earlier routes, so another start database could need others.
