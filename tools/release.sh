@@ -2,7 +2,8 @@
 # The release run (make release): both levels from the committed sources to GDS, their hand-off views, and
 # each level's sign-off as a release run (signoff run --release), then the project's own checks. Release
 # 1.1 follows on the same build: the metal-only change on the routed top of release 1.0, its hand-off
-# views, its own sign-off configuration as a release run, and its own checks.
+# views, its own sign-off configuration as a release run, its own checks, and the drc runs with further
+# seeds that judge every window holding a changed net.
 #
 # A release compares its figures with runs/signoff.csv and may not write them, so each level first gets a
 # run of the checks that give the recorded figures, with --record (make bank-record, top-record). The bench's
@@ -135,6 +136,9 @@ if [ "$change_rc" = 0 ]; then
   [ "$(cat "$OUT/change_checks.rc" 2>/dev/null)" = 0 ] || failed=1
   step change_target_ir m eco-target-ir
   step change_scan_shift m eco-check-scan
+  # Sign-off's drc judges a fifth of the windows; the further seeds of make eco-drc-windows judge the rest
+  # of those that hold a changed net, and the step fails unless every such window was judged.
+  step change_drc_windows m eco-drc-windows ECO_DRC_JOBS="$TOP_JOBS"
 fi
 
 for level in l2f_bank l2f_top l2f_top_wb_sent; do
