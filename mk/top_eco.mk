@@ -114,9 +114,14 @@ $(ECO_SIGNOFF_OUT)/report.json: $(ECO_WORK)/signoff.sum
 	test -f $@
 	mkdir -p $(TARGETS_RUNS)/l2f_top_$(ECO_VARIANT) && cp $@ $(TARGETS_RUNS)/l2f_top_$(ECO_VARIANT)/report.json
 
+# As make top-record does, it copies its report where the IR-split fault reads it: a release run's faults
+# check runs before its own report exists, and without the copy the fault's clean run has no top report.
 eco-record:
 	signoff run signoff/l2f_top_$(ECO_VARIANT).toml --record --only $(RECORD_CHECKS),ir \
 	  --out build/release/record_$(ECO_VARIANT) -j $(TOP_SIGNOFF_JOBS) $(ECO_SIGNOFF_VARS)
+	test -f build/release/record_$(ECO_VARIANT)/report.json
+	mkdir -p $(TARGETS_RUNS)/l2f_top_$(ECO_VARIANT) && \
+	  cp build/release/record_$(ECO_VARIANT)/report.json $(TARGETS_RUNS)/l2f_top_$(ECO_VARIANT)/report.json
 
 # OWN CHECKS OF THE CHANGED TOP
 # Flat timing in both modes, the clock report with the new sink, the hold, SLVT and floorplan shares, the
