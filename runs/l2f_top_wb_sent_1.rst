@@ -232,5 +232,7 @@ Not done or open
 - The scan shift simulation of the top ran past its 300 s limit once, beside
   two sign-off runs, and passed in 203 s beside one.
 - ``make release`` from a clean checkout, which builds release 1.0 and then
-  the change and signs off all three configurations as release runs, has not
-  been run yet.
+  the change and signs off all three configurations as release runs, was
+  run later on 4fed4d6 (``runs/release_1_1_run_1.rst``): it made this
+  change again byte for byte, and the change's release-run sign-off needed a
+  second invocation after the fix in 7637121.

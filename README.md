@@ -46,16 +46,23 @@ The change is made in the metal layers of the routed top of release 1.0 with
 bench changes are patches in `eco/wb_sent` that make applies to a copy.
 Chain 8 is one flop longer (1,739), and the hand-off LEF is release 1.0's.
 
-**Status: signed off on the build of commit 80c722f; the release run is to
-come.** On a clean build of the committed sources, whose release 1.0
-databases equal `l2f_top_release_1_0_run_4`'s byte for byte, the change gave
+**Status: signed off on the build of commit 80c722f and in the release run
+on 4fed4d6, with the change's release-run sign-off given by a second
+invocation after a fix to the release flow.** On a clean build of the
+committed sources, whose release 1.0 databases equal
+`l2f_top_release_1_0_run_4`'s byte for byte, the change gave
 `SIGNOFF PASS l2f_top_wb_sent` (32 checks), beside `SIGNOFF PASS l2f_top`
 and `SIGNOFF PASS l2f_bank`, all with `--record` (record
-`runs/l2f_top_wb_sent_1.rst`). On commit f0ee95c the layout change was made
-again, byte for byte, and `SIGNOFF PASS l2f_top_wb_sent` repeated with the
-same recorded figures. `make release`, which builds release 1.0 and
-then the change from a clean checkout and signs off all three configurations
-as release runs, has not been run for release 1.1 yet.
+`runs/l2f_top_wb_sent_1.rst`). `make release` from a clean checkout of
+4fed4d6 made every database of both releases again byte for byte and gave
+`SIGNOFF PASS l2f_bank` and `SIGNOFF PASS l2f_top` as release runs, with
+every own check, scan shift and DRC window count passing; the change's
+sign-off failed one planted fault whose input the flow had not copied.
+Commit 7637121 adds the copy, and the change's record, sign-off, IR and DRC
+window steps, run again in the same folder, gave
+`SIGNOFF PASS l2f_top_wb_sent` as a release run, with every figure in
+the table below again (record `runs/release_1_1_run_1.rst`). One uninterrupted `make release` on 7637121
+or later has not been run.
 
 | target | specification | release 1.1 | run |
 |---|---|---|---|
@@ -167,7 +174,7 @@ installs the Debian packages it uses.
 | `make eco-drc-windows` | release 1.1: sign-off's `drc` with `--seed 7` beside the change's sign-off run, and a count that fails unless every window holding a wire of a changed net was judged |
 | `make eco-signoff`, `make eco-own`, `make eco-handoff` | release 1.1's sign-off configuration (`signoff/l2f_top_wb_sent.toml`), its own checks (flat timing, clock report, shares, reset, models, scan shift) and its hand-off views (`build/handoff_wb_sent`, committed by `make eco-handoff-commit` to `views/release_1_1`) |
 | `make signoff` | every level from a clean checkout to GDS with its ECO round, the extracted copies and hand-off views that sign-off reads, the sign-off command at each level and the checks above, then release 1.1 the same way |
-| `make release` | the same from a clean checkout with each level's sign-off as a release run (`signoff run --release`) after a run of its recorded checks with `--record` (`make bank-record`, `make top-record`); the bank's runs go beside the top's flow, the committed views and manifest are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
+| `make release` | the same from a clean checkout with each level's sign-off as a release run (`signoff run --release`) after a run of its recorded checks with `--record` (`make bank-record`, `make top-record`), and `make eco-drc-windows` last; the bank's runs go beside the top's flow, the committed views and manifest are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
 
 `make test` runs three lists side by side:
 
@@ -199,8 +206,9 @@ under Mutants.
 
 `signoff/pending` is empty. These are open or were not checked:
 
-- Release 1.1 has not had its release run (`make release`) from a clean
-  checkout yet.
+- Release 1.1's release run (`runs/release_1_1_run_1.rst`) needed a second
+  invocation for the change's sign-off after the fix in 7637121; one
+  uninterrupted `make release` on that commit or later has not been run.
 - The hand-off GDS and SPEF files are now written without dates, so their
   sums repeat between builds. The flow's own GDS files, which the manifest
   names among its sources, still carry their dates.
