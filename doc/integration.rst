@@ -34,7 +34,8 @@ abstract views or on the SRAM's typical-only model is marked as an estimate.
    * - ``l2f_bank_route_5``
      - bank, 12 entries
      - signed off after three ECO rounds: setup +7.8 ps at SS, hold +9.8 ps
-       at FF; the clean build of release 1.0 gives it byte for byte
+       at FF; the clean build of release 1.0 gives its DEF, netlist and
+       views byte for byte, and its database with one of two sums
    * - ``l2f_top_route_5``
      - top, 12 entries
      - first sign-off, after its ECO round: setup +8.1 ps at SS; flat timing
@@ -1014,14 +1015,16 @@ hand-off file and of the databases and bank views that they came from. It
 refuses when a source was named on the command line, as for a trial. The
 GDS, SPEF, DEF and netlists are built and not committed. The committed views
 come from the clean build of release 1.0 (``l2f_top_release_1_0_run_2``
-after its ECO round, with the bank of ``l2f_bank_route_5``, which that build
-gives byte for byte), and ``l2f_top_release_1_0_run_4`` built them again
+after its ECO round, with the bank of ``l2f_bank_route_5``, whose DEF,
+netlist and views that build gives byte for byte), and ``l2f_top_release_1_0_run_4`` built them again
 byte for byte, with the early copies, and wrote the manifest. The top's LEF
 is the same as route 5's, and its Liberty models are that build's. Since the
 GDS and SPEF files are written without dates, the manifest in ``views/`` is
-that of a build on the commit that made the change
-(``l2f_top_wb_sent_1``), whose LEF and Liberty files equal the committed
-ones.
+that of the release run on c35a4a8 (``l2f_top_wb_sent_release_1_1_run_2``),
+whose LEF and Liberty files equal the committed ones. Builds of the same
+sources have given the bank's final database two sums of the same size,
+first differing at global route, with equal DEF, netlist and views; the
+manifest holds the one of that run.
 
 Release 1.1 has hand-off views of its own, written the same way from the
 changed top by ``make eco-handoff`` into ``build/handoff_wb_sent``. They

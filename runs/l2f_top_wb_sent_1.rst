@@ -235,4 +235,6 @@ Not done or open
   the change and signs off all three configurations as release runs, was
   run later on 4fed4d6 (``runs/release_1_1_run_1.rst``): it made this
   change again byte for byte, and the change's release-run sign-off needed a
-  second invocation after the fix in 7637121.
+  second invocation after the fix in 7637121. The next, on c35a4a8
+  (``runs/release_1_1_run_2.rst``), ran through and gave all three
+  ``SIGNOFF PASS`` verdicts as release runs.

@@ -280,6 +280,7 @@ Not done or open
 
 - One uninterrupted ``make release`` on 7637121 or later, which would give
   the change's ``SIGNOFF PASS`` as a release run without a second
-  invocation, has not been run.
+  invocation, was not run here; it was run later on c35a4a8
+  (``runs/release_1_1_run_2.rst``) and gave all three verdicts.
 - The other windows of the top, outside the change, are judged only as far
   as each ``drc`` run's fifth of them reaches.

@@ -33,3 +33,4 @@ l2f_top_release_1_0_run_3,top,eco,6.4,0.0,5.7,0,0,4043.0,85509a6,"unattended mak
 l2f_top_release_1_0_run_4,top,eco,6.4,0.0,5.7,0,0,4043.0,9522c81,"unattended make release from a clean clone of 9522c81 (early copies of the top's timing models for hold) in 2 h 53 min, exit 0: the top of l2f_top_release_1_0_run_2 again byte for byte before and after its ECO round, and the bank's ECO-round database of run 2; SIGNOFF PASS l2f_bank (30 checks) and l2f_top (32, faults 10 of 10) as release runs; own checks, early model checks and scan shift pass; views unchanged"
 l2f_top_wb_sent_1,top,wb_sent,6.4,0.0,5.7,0,0,4043.0,80c722f,"release 1.1 metal-only change on the routed top of release 1.0: 15 spares, 32 nets rerouted on M2 to M5 with every other net held; SIGNOFF PASS l2f_top_wb_sent (32 checks; frozen: no cell added, removed, moved or resized, V5 to M9 unchanged), l2f_top and l2f_bank on the same build; own checks pass"
 l2f_top_wb_sent_release_1_1_run_1,top,wb_sent,6.4,0.0,5.7,0,0,4043.0,4fed4d6,"make release from a clean clone of 4fed4d6 on a new machine, 3 h 41 min, exit 1: every database of both releases again byte for byte (manifest sums); SIGNOFF PASS l2f_bank (30 checks) and l2f_top (32, faults 10 of 10) as release runs; change SIGNOFF FAIL on one fault (targets_ir_bank_over: no copy of the changed top report); after the fix in 7637121 the change record, sign-off, IR and DRC window steps run again in the same folder: SIGNOFF PASS l2f_top_wb_sent as a release run (33 checks, faults 11 of 11), same figures; DRC windows 44 of 44 judged"
+l2f_top_wb_sent_release_1_1_run_2,top,wb_sent,6.4,0.0,5.7,0,0,4043.0,c35a4a8,"make release from a clean clone of c35a4a8, 4 h 16 min, exit 0, no second invocation: SIGNOFF PASS l2f_bank (30 checks, faults 3 of 3), l2f_top (32, faults 10 of 10) and l2f_top_wb_sent (33, faults 11 of 11, frozen 18 of 18, goals 10 of 10) as release runs; top and change databases and every hand-off file with the committed sums; the bank final database with the other of two sums seen (same DEF, netlist and views); DRC windows 44 of 44 judged; same figures"

@@ -46,23 +46,24 @@ The change is made in the metal layers of the routed top of release 1.0 with
 bench changes are patches in `eco/wb_sent` that make applies to a copy.
 Chain 8 is one flop longer (1,739), and the hand-off LEF is release 1.0's.
 
-**Status: signed off on the build of commit 80c722f and in the release run
-on 4fed4d6, with the change's release-run sign-off given by a second
-invocation after a fix to the release flow.** On a clean build of the
+**Status: signed off on the build of commit 80c722f and by one
+uninterrupted release run on c35a4a8.** On a clean build of the
 committed sources, whose release 1.0 databases equal
 `l2f_top_release_1_0_run_4`'s byte for byte, the change gave
 `SIGNOFF PASS l2f_top_wb_sent` (32 checks), beside `SIGNOFF PASS l2f_top`
 and `SIGNOFF PASS l2f_bank`, all with `--record` (record
-`runs/l2f_top_wb_sent_1.rst`). `make release` from a clean checkout of
-4fed4d6 made every database of both releases again byte for byte and gave
-`SIGNOFF PASS l2f_bank` and `SIGNOFF PASS l2f_top` as release runs, with
-every own check, scan shift and DRC window count passing; the change's
-sign-off failed one planted fault whose input the flow had not copied.
-Commit 7637121 adds the copy, and the change's record, sign-off, IR and DRC
-window steps, run again in the same folder, gave
-`SIGNOFF PASS l2f_top_wb_sent` as a release run, with every figure in
-the table below again (record `runs/release_1_1_run_1.rst`). One uninterrupted `make release` on 7637121
-or later has not been run.
+`runs/l2f_top_wb_sent_1.rst`). The first `make release`, from a clean
+checkout of 4fed4d6, failed one planted fault of the change whose input the
+flow had not copied; commit 7637121 adds the copy (record
+`runs/release_1_1_run_1.rst`). `make release` from a clean checkout of
+c35a4a8 then ran through in 4 h 16 min with exit 0 and gave
+`SIGNOFF PASS l2f_bank`, `SIGNOFF PASS l2f_top` and
+`SIGNOFF PASS l2f_top_wb_sent` as release runs, with every own check, scan
+shift and DRC window count passing and every figure in the table below
+again (record `runs/release_1_1_run_2.rst`). Its top databases and every
+hand-off file of both releases have the committed sums; the bank's final
+database took the other of the two sums that builds of the same sources
+have given it (open items).
 
 | target | specification | release 1.1 | run |
 |---|---|---|---|
@@ -206,9 +207,15 @@ under Mutants.
 
 `signoff/pending` is empty. These are open or were not checked:
 
-- Release 1.1's release run (`runs/release_1_1_run_1.rst`) needed a second
-  invocation for the change's sign-off after the fix in 7637121; one
-  uninterrupted `make release` on that commit or later has not been run.
+- The bank's final database (`l2f_bank` ECO round) is not repeatable byte
+  for byte: builds of the same sources have given it two sums of the same
+  size, first differing at global route, while its DEF, netlist, SPEF
+  (but for its date line) and hand-off files repeat and the top's
+  databases repeat (`runs/release_1_1_run_2.rst`, "Byte for byte"). The
+  cause has not been found.
+- A `SIGNOFF FAIL` in the release run's `change_signoff` step exits 0 there
+  (the exit is that of the pipe that prints the run); the release run reads
+  the three verdicts at its end and exits 1 on a failure.
 - The hand-off GDS and SPEF files are now written without dates, so their
   sums repeat between builds. The flow's own GDS files, which the manifest
   names among its sources, still carry their dates.
