@@ -404,3 +404,76 @@ released RTL, flow, scan and clock structure. Four findings changed it.
        that clocks ``u_flush_seq``, and its scan neighbours are on the same
        leaf. The script stops on a leaf of the pick tree.
      - hold at FF in sign-off and flat timing, leaf named in the run record
+
+Release 1.2 review
+------------------
+
+The plan for power recovery by gating the bank's SRAM clocks was read against
+the released bank RTL, its clock preparation and flow, the SRAM's Liberty, the
+sign-off power check and the records of releases 1.0 and 1.1. Five findings
+changed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 35 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - A gate enabled by ``ce_in`` needs it about 150 ps earlier than the
+       SRAM does with ``ICGx1`` (49 ps with ``ICGx5``), on the issue path,
+       which had 47 ps of slack at placement, in a bank that closed at
+       +7.8 ps with no repair allowed by the change.
+     - high
+     - The gate's enable is an early superset of ``ce_in`` built from
+       registers: the SRAM's bit of ``s5_write``, or an open issue slot with
+       a valid request, snoop or walker candidate. An assertion in the
+       patched RTL requires the enable in every cycle in which ``ce_in`` is
+       high. Cells in the enable's cone are resized only where sign-off
+       timing needs it, and each is listed.
+     - setup at SS on the gates' enables in sign-off; the assertion in every
+       bench run, seen to fail on the planted fault
+       ``sram_cg_missed_enable``
+   * - G2
+     - Each SRAM already has its own ``BUFx8`` as a sink of the tree, so a
+       gate in series adds its whole delay. ``ICGx1`` on this load gives
+       159 ps and a 325 ps slew at SS, with an SS to FF delay ratio of 2.16
+       against the tree's 1.77, which no tap can match at both corners.
+     - high
+     - The gate replaces the buffer on the same input net and at its place.
+       The move of each SRAM clock pin's arrival is budgeted against the
+       SRAM paths' setup at SS and hold at FF.
+     - sign-off and flat timing of the SRAM paths; each SRAM clock pin's
+       arrival at SS and FF before and after in the run record
+   * - G3
+     - The top counts each bank at the bank's own sign-off figure
+       (198.004 mW = 11.095 + 8 x 23.3636). A bank at 16.4 mW gives a block
+       of 142.3 mW, over its 142 mW.
+     - medium
+     - The bank's target is 16.3 mW.
+     - the ``power_mw`` goals of ``l2f_bank_sram_cg`` and ``l2f_top_sram_cg``
+   * - G4
+     - Release 1.0 clocks every SRAM in every cycle, so its power breakdown
+       cannot show the duty on which the saving depends.
+     - medium
+     - The duty of each SRAM's ``ce_in`` and of the gate's enable is
+       measured from the workload's simulation and recorded, with the saving
+       it predicts.
+     - ``make sram-cg-duty``; the breakdown and duties before and after in
+       the run record
+   * - G5
+     - The bank's LEF names its source database on its first line, so an
+       unchanged abstract fails a byte comparison.
+     - low
+     - The new LEF must equal release 1.0's byte for byte apart from that
+       comment line.
+     - ``make sram-cg-interface``, which states the one line that it skips
+
+The enable's terms were checked against the pipeline: ``sram_enable`` covers
+reads, snoop reads, S5 writes, ECC and injection write-backs and the
+initialisation sweep. Reset clears ``s5_write`` and blocks issue, ``ce_in`` is
+already low in shift, no port reaches ``ce_in``, and sign-off's power check
+counts gated clock activity and adds the fixed SRAM power on top.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the supply feed points of the bank's drop analysis into signoff/l2f_bank.toml.
+"""Write the supply feed points of the bank's drop analysis into signoff/l2f_bank.toml, or into the
+bank configurations given as arguments.
 
 Generated section: the [power] sources between the two marker comments. The
 bank's M5 straps come from flow/l2f_bank/config.mk (outline, strap pitch,
@@ -58,13 +59,14 @@ def main():
         lines.append("]")
     lines.append(END)
 
-    text = open(TOML).read()
-    start = text.find(BEGIN)
-    stop = text.find(END)
-    if start < 0 or stop < start:
-        sys.exit("%s: feed point markers not found" % TOML)
-    text = text[:start] + "\n".join(lines) + text[stop + len(END):]
-    open(TOML, "w").write(text)
+    for toml in sys.argv[1:] or [TOML]:
+        text = open(toml).read()
+        start = text.find(BEGIN)
+        stop = text.find(END)
+        if start < 0 or stop < start:
+            sys.exit("%s: feed point markers not found" % toml)
+        text = text[:start] + "\n".join(lines) + text[stop + len(END):]
+        open(toml, "w").write(text)
     print("%d columns x %d rows of feed points per net" % (len(columns), len(rows)))
 
 
