@@ -430,7 +430,9 @@ changed it.
      - high
      - The gate's enable is an early superset of ``ce_in`` built from
        registers: the SRAM's bit of ``s5_write``, or an open issue slot with
-       a valid request, snoop or walker candidate. An assertion in the
+       a valid request or snoop, or a walker candidate with victim queue
+       space (``vq_free_any``, an OR of the queue's entry registers, which
+       the measured duty showed to be needed). An assertion in the
        patched RTL requires the enable in every cycle in which ``ce_in`` is
        high. Cells in the enable's cone are resized only where sign-off
        timing needs it, and each is listed.

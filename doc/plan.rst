@@ -833,6 +833,44 @@ Every bank gates the clocks of its register groups through ``l2f_clock_gate``,
 whose test enable is ``scan_en``. Scan shift runs at 10 ns on the same
 ``clk``.
 
+SRAM clock gates
+----------------
+
+From release 1.2 each SRAM takes its clock through a clock gate of its own.
+The kit's SRAM model charges 1.345 pJ on every clock edge, whether ``ce_in``
+is high or not, so an SRAM clocked in every cycle costs about 2.86 mW at
+1.0625 GHz, and the four SRAMs of a bank about 11.4 mW of its 23.4 mW. On the
+bench's workload ``ce_in`` is high in 28% of the cycles for SRAM 0, which
+takes most fill writes, and in 21% for the others.
+
+The gate (``ICGx5``) takes the place of the ``BUFx8`` that the bank's clock
+preparation puts above each SRAM's clock pin as a sink of the register tree.
+It sits on the same input net, so its delay replaces the buffer's instead of
+adding to it. The SRAM clock pins then arrive 8 to 13 ps later at SS and 4 to
+8 ps later at FF. A gate in series with the buffer would add its whole delay,
+and ``ICGx1`` alone on this load gives 159 ps and a slew of 325 ps at SS.
+
+The gate's enable is not ``ce_in``. That signal ends the issue path (hazard
+compares over four stages, priority and the victim queue's space), and the
+gate needs its enable a gate delay plus its own setup before the SRAM does.
+The enable is an early superset of ``ce_in`` built from registers:
+
+.. code-block:: none
+
+   sram_clock_enable[m] = s5_write[m]
+                        | ~init_active & ~(|s5_write)
+                          & (snoop_valid | request_valid | walk_valid & vq_free_any)
+
+``snoop_valid`` and ``request_valid`` are the input queues' head valid bits,
+before hazards and priority, ``walk_valid`` is an AND of five walker
+registers, and ``vq_free_any`` an OR of the victim queue's entry registers.
+The walker waits for victim queue space through most of a flush, and without
+``vq_free_any`` the enable was open in 62% of the cycles. With it the enable
+is open in 22.8%, against 22.7% for ``ce_in``. An assertion in
+``l2f_tag_sram`` requires the enable in every cycle in which ``ce_in`` is
+high. ``ce_in`` itself is unchanged and stays low in shift, and the gate's
+test enable is ``scan_en``.
+
 Scan
 ----
 

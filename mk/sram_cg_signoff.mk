@@ -16,8 +16,8 @@ sram-cg-views:
 	$(MAKE) --no-print-directory -j3 $(SRAM_CG_VIEW_VARS) $(SRAM_CG_CONTEXT_FILES)
 
 # TOP
-SRAM_CG_TOP = $(TOP_WORK)/results/asap7/l2f_top/sram_cg
-SRAM_CG_TOP_START = $(ECO_RESULTS)
+SRAM_CG_TOP = build/l2f_top/results/asap7/l2f_top/sram_cg
+SRAM_CG_TOP_START = build/l2f_top/results/asap7/l2f_top/wb_sent
 SRAM_CG_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.sdc
 
 sram-cg-top: $(SRAM_CG_TOP)/6_final.gds
@@ -37,7 +37,7 @@ $(SRAM_CG_TOP)/6_final.gds: $(SRAM_CG_TOP_START)/6_final.gds $(SRAM_CG_BANK_FINA
 # HAND-OFF OF RELEASE 1.2
 # Both levels' views from the new bank and the unchanged top, written as release 1.0's are. The bank's LEF
 # must equal release 1.0's but for its first line, which names the database (make sram-cg-interface). The
-# top's LEF must equal release 1.0's the same way, and the hand-off then carries release 1.0's file.
+# top's LEF must equal release 1.0's committed file the same way, and the hand-off then carries that file.
 SRAM_CG_HANDOFF = build/handoff_sram_cg
 SRAM_CG_HANDOFF_VARS = HANDOFF_WORK=$(SRAM_CG_HANDOFF) TOP_VARIANT=sram_cg TOP_VIEWS=$(SRAM_CG_CONTEXT_VIEWS) \
 	TOP_HANDOFF_BANK_VIEWS=$(SRAM_CG_CONTEXT_VIEWS) BANK_HANDOFF_ODB=$(SRAM_CG_BANK_FINAL)/6_final.odb \
@@ -48,13 +48,11 @@ SRAM_CG_COMMITTED = views/release_1_2
 
 sram-cg-handoff:
 	$(MAKE) --no-print-directory -j3 handoff $(SRAM_CG_HANDOFF_VARS)
-	$(MAKE) --no-print-directory $(HANDOFF_TOP)/l2f_top.lef
 	@tail -n +2 $(SRAM_CG_HANDOFF)/l2f_top/l2f_top.lef > $(SRAM_CG_HANDOFF)/l2f_top_lef_body.new
-	@tail -n +2 $(HANDOFF_TOP)/l2f_top.lef > $(SRAM_CG_HANDOFF)/l2f_top_lef_body.release_1_0
+	@tail -n +2 views/l2f_top.lef > $(SRAM_CG_HANDOFF)/l2f_top_lef_body.release_1_0
 	@cmp $(SRAM_CG_HANDOFF)/l2f_top_lef_body.new $(SRAM_CG_HANDOFF)/l2f_top_lef_body.release_1_0 \
 	  || { echo "FAIL hand-off: the top's LEF differs from release 1.0's"; exit 1; }
-	@cmp -s $(HANDOFF_TOP)/l2f_top.lef $(SRAM_CG_HANDOFF)/l2f_top/l2f_top.lef \
-	  || cp $(HANDOFF_TOP)/l2f_top.lef $(SRAM_CG_HANDOFF)/l2f_top/l2f_top.lef
+	@cmp -s views/l2f_top.lef $(SRAM_CG_HANDOFF)/l2f_top/l2f_top.lef || cp views/l2f_top.lef $(SRAM_CG_HANDOFF)/l2f_top/l2f_top.lef
 	@echo "PASS hand-off: the top's LEF equals release 1.0's"
 	$(MAKE) --no-print-directory sram-cg-interface SRAM_CG_INTERFACE_NEW=$(SRAM_CG_HANDOFF)/l2f_bank
 	$(MAKE) --no-print-directory $(SRAM_CG_HANDOFF)/MANIFEST $(SRAM_CG_HANDOFF_VARS)

@@ -94,9 +94,17 @@ sources.VSS = [
 [frozen]
 start = "build/l2f_bank/results/asap7/l2f_bank/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "TBD"
+except = [
+  "g_sram[0].u_sram.clock_buffer", "g_sram[1].u_sram.clock_buffer", "g_sram[2].u_sram.clock_buffer", "g_sram[3].u_sram.clock_buffer",
+  "g_sram[0].u_sram.clock_gate", "g_sram[1].u_sram.clock_gate", "g_sram[2].u_sram.clock_gate", "g_sram[3].u_sram.clock_gate",
+  "g_sram[0].u_sram.u_ram", "g_sram[1].u_sram.u_ram", "g_sram[2].u_sram.u_ram", "g_sram[3].u_sram.u_ram",
+]
+reason = "each SRAM's clock buffer (BUFx8) is removed and a clock gate (ICGx5) takes its place in the tree on the same input net, so the SRAM's clock pin hangs on the gate's output: the four buffers, the four gates and the four SRAMs as the gates' sinks are the clock tree's only changes"
 
+# Goals of the change: the power target, no placed cell moved, only the four buffers removed, and no more
+# cells added (four gates, nine enable gates) or nets routed again than flow/l2f_bank/sram_cg.py names: the
+# 52 nets that it routes, and the 25 held nets to whose wires its repair stage adds patches or jogs, which
+# it lists in sram_cg_changes.json.
 [[goal]]
 figure = "power_mw"
 max = 16.3
@@ -108,6 +116,18 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 4
+
+[[goal]]
+figure = "cells_added"
+max = 13
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 77
 
 [[mode]]
 name = "func"
