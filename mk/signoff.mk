@@ -4,7 +4,7 @@
 .PHONY: signoff signoff-bank signoff-top signoff-own views release bank-record top-record
 
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-bank signoff-top signoff-own signoff-change
+	@$(MAKE) --no-print-directory -k signoff-bank signoff-top signoff-own signoff-change signoff-sram-cg
 
 # Each level's sign-off reads what make builds beside the flow: its faults check reads the extracted copies
 # of the final databases (targets-extract-*) and, at the top, the hand-off models; its rebuilt check
@@ -26,9 +26,9 @@ signoff-own: signoff-top
 	$(MAKE) --no-print-directory -k check-reset-x check-scan-final targets
 
 # RELEASE
-# The same builds from a clean checkout, with each level's sign-off made as a release run (--release)
-# after a run that records its figures, the bank's beside the top's flow; the committed views and manifest are replaced by the
-# build's before the runs that compare them. Steps, times and verdicts in build/release. See tools/release.sh.
+# Release 1.2 from a clean checkout: what it starts from is built without being signed off again, and its two
+# configurations are signed off as release runs (--release) after runs that record their figures. Steps,
+# times and verdicts in build/release. See tools/release.sh.
 release:
 	tools/release.sh
 

@@ -149,3 +149,45 @@ sram-cg-check-model-top:
 
 sram-cg-own:
 	@$(MAKE) --no-print-directory -k sram-cg-checks sram-cg-check-model sram-cg-check-scan sram-cg-interface
+
+# DRC WINDOWS OF THE CHANGE
+# Sign-off's drc judges a drawn third of the bank's 10 um windows. The runs below add their own draws, and
+# tools/changed_windows.py then fails unless every window that holds a wire of a net that the change routed
+# or whose wires its repair stage touched was judged by one of the runs, and each extra run must pass its
+# drc check.
+SRAM_CG_DRC_SEEDS ?= 1 2 3 4 5 6
+SRAM_CG_DRC_JOBS ?= 4
+SRAM_CG_LAYOUT_RECORD = $(SRAM_CG_BANK_FINAL)/sram_cg_changes.json
+
+.PHONY: sram-cg-drc-windows signoff-sram-cg
+sram-cg-drc-windows:
+	@test -f $(SRAM_CG_BANK_SIGNOFF_OUT)/report.json || { echo "FAIL no sign-off run of the bank in $(SRAM_CG_BANK_SIGNOFF_OUT)"; exit 1; }
+	@for seed in $(SRAM_CG_DRC_SEEDS); do \
+	  out=build/signoff/l2f_bank_sram_cg_drc_seed_$$seed; \
+	  signoff run signoff/l2f_bank_sram_cg.toml --only drc --seed $$seed -j $(SRAM_CG_DRC_JOBS) --out $$out \
+	    > $(SRAM_CG_WORK)/drc_seed_$$seed.log 2>&1; \
+	  python3 -c 'import json, sys; status = json.load(open(sys.argv[1]))["checks"]["drc"]["status"]; \
+	    print("drc --seed " + sys.argv[2] + ": " + status); sys.exit(status != "pass")' \
+	    $$out/report.json $$seed || exit 1; \
+	done
+	python3 -c 'import json, sys; record = json.load(open(sys.argv[1])); \
+	  names = list(json.load(open(sys.argv[2]))) + [name.replace("[", "\\[").replace("]", "\\]") for name in record["repaired"]["held"]]; \
+	  open(sys.argv[3], "w").write("\n".join(names) + "\n")' \
+	  $(SRAM_CG_LAYOUT_RECORD) $(SRAM_CG_LAYOUT_WORK)/sessions/changed_nets.json $(SRAM_CG_WORK)/drc_nets.txt
+	$(PYTHON_EXE) tools/changed_windows.py $(SRAM_CG_LAYOUT_WORK)/sessions/routed_wires.json $(SRAM_CG_BANK_SIGNOFF_OUT)/drc \
+	  $(foreach seed,$(SRAM_CG_DRC_SEEDS),build/signoff/l2f_bank_sram_cg_drc_seed_$(seed)/drc) \
+	  --def $(SRAM_CG_BANK_FINAL)/6_final.def --nets $(SRAM_CG_WORK)/drc_nets.txt --die 107.136 97.2
+
+# FULL SIGN-OFF OF RELEASE 1.2
+# After release 1.1 (make signoff-change): the patched bank, its layout change and views, the top streamed
+# again, the hand-off, both sign-offs and the own checks.
+signoff-sram-cg: signoff-change
+	$(MAKE) --no-print-directory sram-cg-synth
+	$(MAKE) --no-print-directory sram-cg-final
+	$(MAKE) --no-print-directory -j3 handoff-bank HANDOFF_WORK=$(SRAM_CG_HANDOFF) \
+	  BANK_HANDOFF_ODB=$(SRAM_CG_BANK_FINAL)/6_final.odb
+	$(MAKE) --no-print-directory sram-cg-top sram-cg-extract
+	$(MAKE) --no-print-directory sram-cg-handoff
+	$(MAKE) --no-print-directory sram-cg-bank-signoff
+	$(MAKE) --no-print-directory sram-cg-top-signoff
+	$(MAKE) --no-print-directory -k sram-cg-own sram-cg-target-ir sram-cg-drc-windows
