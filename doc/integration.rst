@@ -11,8 +11,10 @@ needs to place the block, clock it, feed it, reset it and test it.
 This is release 1.0, at 12 victim queue entries. A clean build of both
 levels gives ``SIGNOFF PASS`` for ``l2f_bank`` and ``l2f_top`` as release
 runs, and the project's own checks pass on it (release 1.0 run records).
-The hand-off views in ``views/`` come from that build. Every figure below
-names the run that gave it,
+The hand-off views in ``views/`` come from that build. Releases 1.1 and 1.2
+change the top's metal layers and the bank's SRAM clocks, and their views are
+in ``views/release_1_1`` and ``views/release_1_2`` (the sections on each
+below). Every figure below names the run that gave it,
 and the runs are recorded in ``runs/``. A figure that rests on the bank's
 abstract views or on the SRAM's typical-only model is marked as an estimate.
 
@@ -874,6 +876,129 @@ The script edits the netlist of the routed top of release 1.0 by name, checks
 each net it takes against the cells that synthesis gave it, and routes the
 changed nets alone, on M2 to M5, while every other net keeps its wires. The
 abstract (LEF) of the changed top is release 1.0's, byte for byte.
+
+Release 1.2: SRAM clock gates
+-----------------------------
+
+Release 1.2 recovers power in the banks at the same function, clock, outline
+and abstract. Each of a bank's four SRAMs takes its clock through a clock
+gate of its own, made as a scripted placement change on the routed bank of
+release 1.0 (``flow/l2f_bank/sram_cg.py``, variant ``sram_cg``). The top is
+release 1.1's routed database, unchanged, streamed again with the new bank's
+GDS. Nothing at a port changes, and the bench, the reference model and the
+bench figures are release 1.1's.
+
+The gate (``ICGx5_ASAP7_75t_L``, ``g_sram[m].u_sram/clock_gate``) takes the
+place of the ``BUFx8`` that clocked the SRAM, on the same input net. Its
+enable is an early superset of the SRAM's ``ce_in`` built from registers,
+because ``ce_in`` ends the issue path and the gate needs its enable earlier
+than the SRAM does:
+
+.. code-block:: none
+
+   sram_clock_enable[m] = s5_write[m]
+                        | ~init_active & ~(|s5_write)
+                          & (snoop_valid | request_valid | walk_valid & vq_free_any)
+
+The script builds it from the registers' outputs with nine LVT gates in free
+sites, and checks it against this expression over every state of its
+inputs. The gate's test enable is ``scan_en``, so the SRAMs are clocked in
+shift as before, and ``ce_in`` stays low there.
+
+.. list-table:: Cells of the change (um)
+   :header-rows: 1
+
+   * - cells
+     - at
+     - function
+   * - ``g_sram[0..3].u_sram/clock_buffer`` (``BUFx8``), removed
+     - 18.2, 30.1, 77.2 and 89.3; 43.74
+     - the SRAM clock buffers of release 1.0
+   * - ``g_sram[0..3].u_sram/clock_gate`` (``ICGx5``)
+     - 14.04, 43.74; 31.97, 43.74; 77.06, 47.25; 90.45, 43.74
+     - one clock gate for each SRAM
+   * - ``u_pipe/clock_enable_nand_queues``, ``_and_walk``, ``_oai_open``,
+       ``_buffer_open``
+     - 34.3 to 40.3, 80.7 to 86.9
+     - the open term, beside the walker's ``walk_valid``
+   * - ``u_pipe/clock_enable_and_quiet``, ``_nand_0`` to ``_nand_3``
+     - 39.0 to 43.0, 50.2 to 55.9
+     - the write term and one enable for each gate, beside ``s5_write``
+
+No placed cell moved. Fill was taken away only under the new cells and put
+back in the gaps. The SRAM clock pins arrive later, by the gate's delay over
+the buffer's, and the SRAM paths keep their margins:
+
+.. list-table:: SRAM clock pin arrival (late, ps), extraction of each database
+   :header-rows: 1
+
+   * - SRAM
+     - SS, release 1.0
+     - SS, release 1.2
+     - FF, release 1.0
+     - FF, release 1.2
+   * - 0
+     - 198.7
+     - 211.5
+     - 113.0
+     - 120.5
+   * - 1
+     - 199.4
+     - 208.9
+     - 112.0
+     - 116.6
+   * - 2
+     - 209.3
+     - 218.0
+     - 121.5
+     - 125.5
+   * - 3
+     - 210.3
+     - 219.1
+     - 122.3
+     - 126.4
+
+The bank's setup at SS stays at +7.7 ps (+7.8 in release 1.0) and its hold
+at FF falls from +9.8 to +6.2 ps, on the paths into SRAM 0, whose gate sits
+4 um west of the buffer it replaced. The bank's timing models moved by at
+most 0.7 ps on any arc against release 1.0's (``make sram-cg-interface``),
+and its LEF equals release 1.0's but for the comment line that names the
+database it was written from.
+
+The saving comes from the kit's SRAM model, which charges 1.345 pJ on every
+clock edge whether ``ce_in`` is high or not. An SRAM that gates its own clock
+would save less. The fixed 2.0 mW that the limits add to each SRAM is
+unchanged.
+
+.. list-table:: Power at SS on the bench's workload run, release 1.2
+   :header-rows: 1
+
+   * - part
+     - release 1.0 and 1.1
+     - release 1.2
+     - source
+   * - one bank
+     - 23.36 mW
+     - 14.27 mW
+     - sign-off of ``l2f_bank_sram_cg``, run ``l2f_sram_cg_1``
+   * - the four SRAMs of a bank, less the fixed 8.0 mW
+     - 12.12 mW
+     - 3.15 mW
+     - ``power/instances.tsv`` of the same runs
+   * - block
+     - 198.0 mW
+     - 125.2 mW
+     - sign-off of ``l2f_top_sram_cg``, run ``l2f_sram_cg_1``
+
+On the workload the gate's enable is open in 28.3% of the cycles for SRAM 0
+and 20.9% for the others, against 28.2% and 20.8% for ``ce_in``
+(``make sram-cg-duty``). Every figure here is an estimate in the sense of the
+SRAM model above.
+
+The hand-off views of release 1.2 are written by ``make sram-cg-handoff``
+into ``build/handoff_sram_cg`` and committed by ``make
+sram-cg-handoff-commit`` to ``views/release_1_2``. The top's LEF is release
+1.0's file. The top's Liberty models are written again around the new bank.
 
 SRAM model
 ----------

@@ -307,3 +307,26 @@ to request 2). Both new runs fail on the release 1.0 RTL (bit 5 reads 0 where
 kept nowhere: a clear at acceptance, a clear that wins over a writeback in C,
 a ``CTRL`` start that clears, a clear one cycle late, and a bit that reset
 leaves set.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no port, so the bench, the reference model and the
+release 1.1 patches are used as they are, and ``l2f_bank_sram_cg`` and
+``l2f_top_sram_cg`` run release 1.1's runs on the RTL with ``eco/sram_cg``
+applied. The new check is an assertion in ``l2f_tag_sram``: at every rising
+clock edge at which the SRAM's ``ce_in`` is high, its clock gate's enable
+must be high. Verilator runs it in every bench run of sign-off without
+``--assert``, and a failure stops the run. The planted fault
+``sram_cg_missed_enable`` leaves the walker's term out of the enable, and
+the bench stops at the first walker read (2,355 ns into the workload); it is
+a fault of ``l2f_bank_sram_cg`` that must fail ``bench``. The Icarus reset
+check on the patched RTL also fails on a fired assertion. ``make
+sram-cg-duty`` counts, over the workload, every cycle in which ``ce_in`` is
+high and the enable is low, and fails on any; on the fault it reports 29,416
+such SRAM cycles (``make sram-cg-duty-fault``).
+
+The mutants of ``l2f_bank_sram_cg`` passed with the seven survivors of
+release 1.0's draw listed above. The draw put no mutant in the new enable. A
+mutant that only holds a gate open changes no port, and one that closes it
+on an access would fail the assertion, as the planted fault does.
