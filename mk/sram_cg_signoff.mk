@@ -130,7 +130,7 @@ sram-cg-check-scan-top:
 sram-cg-target-ir:
 	$(MAKE) --no-print-directory target-ir TARGETS_WORK=$(SRAM_CG_TARGETS_WORK) \
 	  TARGETS_TOP_RUN=$(SRAM_CG_TOP_SIGNOFF_OUT) TARGETS_BANK_RUN=$(SRAM_CG_BANK_SIGNOFF_OUT) \
-	  TARGETS_IR_TOP_NAME=l2f_top_sram_cg
+	  TARGETS_IR_TOP_NAME=l2f_top_sram_cg TARGETS_IR_BANK_NAME=l2f_bank_sram_cg
 
 # The new models against flat timing: the bank's own, and the top's with its early copies
 sram-cg-check-model: sram-cg-check-model-bank sram-cg-check-model-top

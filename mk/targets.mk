@@ -92,6 +92,7 @@ target-ir:
 	@mkdir -p $(TARGETS_WORK)
 	@/usr/bin/python3 tools/targets/ir_share.py --top-run $(TARGETS_TOP_RUN) --bank-run $(TARGETS_BANK_RUN) \
 	  $(if $(TARGETS_IR_TOP_NAME),--top-name $(TARGETS_IR_TOP_NAME)) \
+	  $(if $(TARGETS_IR_BANK_NAME),--bank-name $(TARGETS_IR_BANK_NAME)) \
 	  2>&1 | tee $(TARGETS_WORK)/ir_share.log; exit $${PIPESTATUS[0]}
 
 # ESTIMATES FROM THE FLOW'S DATABASES

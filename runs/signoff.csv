@@ -47,6 +47,22 @@ l2f_top,setup_slack_ns,0.006436
 l2f_top,synth_cells,25342
 l2f_top,timed_endpoints,15804
 l2f_top,wire_length_um,361818
+l2f_top_sram_cg,bench_clean_sweep_cycles,526
+l2f_top_sram_cg,bench_credit_to_request_cycles,2
+l2f_top_sram_cg,bench_flush_cycles_per_line,2
+l2f_top_sram_cg,bench_snoop_latency_cycles,8
+l2f_top_sram_cg,cell_area_um2,4042.96
+l2f_top_sram_cg,core_area_um2,108335
+l2f_top_sram_cg,die_area_um2,109849
+l2f_top_sram_cg,excepted_endpoints,0
+l2f_top_sram_cg,exceptions,2
+l2f_top_sram_cg,hold_slack_ns,0.005681
+l2f_top_sram_cg,period_ns,0.941
+l2f_top_sram_cg,power_mw,125.241
+l2f_top_sram_cg,setup_slack_ns,0.006435
+l2f_top_sram_cg,synth_cells,25635
+l2f_top_sram_cg,timed_endpoints,15808
+l2f_top_sram_cg,wire_length_um,362286
 l2f_top_wb_sent,bench_clean_sweep_cycles,526
 l2f_top_wb_sent,bench_credit_to_request_cycles,2
 l2f_top_wb_sent,bench_flush_cycles_per_line,2

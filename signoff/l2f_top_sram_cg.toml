@@ -182,8 +182,8 @@ needs = ["build/l2f_bank/results/asap7/l2f_bank/base/3_place.odb", "build/l2f_to
 
 [[fault]]
 name = "targets_ir_bank_over"
-build = "tests/faults/targets_ir_bank_over.sh build/faults/ir_bank_over && mkdir -p build/targets/runs/l2f_bank_sram_cg && cp build/faults/ir_bank_over/l2f_bank/report.json build/targets/runs/l2f_bank_sram_cg/report.json"
-command = "make target-ir TARGETS_WORK=build/targets/sram_cg TARGETS_TOP_RUN=build/targets/runs/l2f_top_sram_cg TARGETS_BANK_RUN=build/targets/runs/l2f_bank_sram_cg TARGETS_IR_TOP_NAME=l2f_top_sram_cg"
+build = "tests/faults/targets_ir_bank_over.sh build/faults/ir_bank_over && mkdir -p build/targets/runs/l2f_bank_sram_cg && sed 's/\"name\": \"l2f_bank\"/\"name\": \"l2f_bank_sram_cg\"/' build/faults/ir_bank_over/l2f_bank/report.json > build/targets/runs/l2f_bank_sram_cg/report.json"
+command = "make target-ir TARGETS_WORK=build/targets/sram_cg TARGETS_TOP_RUN=build/targets/runs/l2f_top_sram_cg TARGETS_BANK_RUN=build/targets/runs/l2f_bank_sram_cg TARGETS_IR_TOP_NAME=l2f_top_sram_cg TARGETS_IR_BANK_NAME=l2f_bank_sram_cg"
 says = "FAIL l2f_bank: static drop 1.600%"
 release = true
 needs = ["build/targets/runs/l2f_top_sram_cg/report.json", "build/targets/runs/l2f_bank_sram_cg/report.json"]

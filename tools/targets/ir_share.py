@@ -13,6 +13,7 @@ parser.add_argument("--top-run", type=Path, default=Path("build/signoff/l2f_top"
 parser.add_argument("--bank-run", type=Path, default=Path("build/signoff/l2f_bank"))
 # The top's run may be that of another configuration of the same level, such as a metal-only change.
 parser.add_argument("--top-name", default="l2f_top")
+parser.add_argument("--bank-name", default="l2f_bank")
 arguments = parser.parse_args()
 
 failures = 0
@@ -61,7 +62,7 @@ def level_drop(level, run, name=None):
 
 
 top = level_drop("l2f_top", arguments.top_run, arguments.top_name)
-bank = level_drop("l2f_bank", arguments.bank_run)
+bank = level_drop("l2f_bank", arguments.bank_run, arguments.bank_name)
 if top is None or bank is None:
     result(False, "block: not judged, a run is missing")
 else:

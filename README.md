@@ -79,6 +79,70 @@ have given it (open items).
 | top LEF | release 1.0's | equal byte for byte | `make eco-handoff` |
 | DRC of the change's windows | every window that holds a changed net judged | 0 violations; 44 of 44 windows judged by the sign-off run and `--seed 7` | `make eco-drc-windows` |
 
+## Release 1.2
+
+Release 1.2 gates each bank SRAM's clock, for power at the same function,
+clock, outline and abstract. Each SRAM's `BUFx8` clock buffer is replaced by
+a clock gate (`ICGx5`) on the same input net, enabled by an early superset
+of the SRAM's `ce_in` built from registers, as a scripted placement change
+on the routed bank of release 1.0 (`flow/l2f_bank/sram_cg.py`, variant
+`sram_cg`). The RTL change is a patch in `eco/sram_cg`, applied after the
+release 1.1 patches, with an assertion that the gate is open whenever
+`ce_in` is high. The top is release 1.1's routed database, unchanged, around
+the new bank. The saving rests on the kit's SRAM model, which charges every
+clock edge whether the SRAM is enabled or not, so an SRAM that gates its own
+clock would give less. The fixed 2.0 mW that the limits add for each SRAM
+is unchanged.
+
+**Status: signed off on the build of commit 6cf1858, not yet by a release
+run.** On a clean build of the committed sources on a new machine,
+release 1.2 gave `SIGNOFF PASS l2f_bank_sram_cg` (31 checks) and
+`SIGNOFF PASS l2f_top_sram_cg` (32 checks), both with `--record`,
+and every own check passed (record `runs/l2f_sram_cg_1.rst`). `make release`
+of release 1.2 has not been run yet. Open items of release 1.2:
+
+- The layout script routes the 52 changed nets with every other net held,
+  but sign-off found 27 corner and line-end spacing markers against held
+  wiring there. The script's repair stage, a detailed route of the spliced
+  database, clears them and touches 25 held nets, mostly with patches, and
+  moves three wires, one of them the bank's clock root net `clknet_0_clk`.
+  Timing, clocks and `frozen` pass on the result, and the 25 nets are
+  counted in `nets_rerouted`, but they were not held.
+- Sign-off's `drc` and six further seeds judged 34 of the 54 bank windows
+  that hold a wire of a changed net (all clean). The other 20 lie in the
+  SRAM row (y under 40 um), which the draws seldom take: seeds 5 and 6 added
+  one window. They have not been judged (`make sram-cg-drc-windows`).
+- The bank's hold at FF falls from +9.8 to +6.2 ps, on the paths into
+  SRAM 0, and flat hold of the block from +5.5 to +4.9 ps.
+- The top's planted fault `targets_ir_bank_over`, which runs only in a
+  release run, was mended after the recorded runs (it now names the bank's
+  configuration) and was seen to fail and pass by hand; no release run has
+  judged it yet.
+
+| target | specification | release 1.0 or 1.1 | release 1.2 | run |
+|---|---|---|---|---|
+| bank power at the workload, SS | at most 16.3 mW | 23.36 mW | 14.27 mW | `l2f_bank_sram_cg` sign-off |
+| block power at the workload, SS | at most 142 mW | 198.0 mW | 125.2 mW | `l2f_top_sram_cg` sign-off |
+| duty of `ce_in`, of the gate's enable | | 28.2% and 20.8% (SRAM 0, others) | 28.3% and 20.9% | `make sram-cg-duty` |
+| bank setup at SS, hold at FF | 941 ps | +7.8 ps, +9.8 ps | +7.7 ps, +6.2 ps | `l2f_bank_sram_cg` sign-off |
+| top setup at SS, hold at FF | 941 ps | +6.4 ps, +5.7 ps | +6.4 ps, +5.7 ps | `l2f_top_sram_cg` sign-off |
+| flat `func` setup at SS, hold at FF | 941 ps | +6.4 ps, +5.5 ps | +6.4 ps, +4.9 ps | `make sram-cg-checks` |
+| flat `shift` setup at SS, hold at FF | 10 ns | +7.49 ns, +5.7 ps | +7.49 ns, +5.3 ps | same |
+| clock insertion, skew at SS | 595 ps, 100 ps | 490.8 ps, 84.3 ps | 490.8 ps, 84.4 ps over 26,412 pins | same |
+| hold buffers, SLVT | 10%, 25% | 4.36%, 2.5% of the block | 4.36%, 2.5% | same |
+| static IR drop, bank and top | 1.0%, 2.0% | 0.33%, 1.40% | 0.22%, 1.38% (1.60% together) | sign-offs, `make sram-cg-target-ir` |
+| bank cells added, removed, moved, resized | gates and buffers only | | 13, 4, 0, 0 (`frozen` passes) | same |
+| top cells and nets changed | 0 | | 0 (`frozen` keeps every layer) | `l2f_top_sram_cg` sign-off |
+| bank model arcs against release 1.0 | within 2 ps | | +0.67 ps at most | `make sram-cg-interface` |
+| bank LEF | release 1.0's but the first line | | equal | same |
+| bench figures | as release 1.1 | 2.000, 526, 8, 2 | 2.000, 526, 8, 2 | both sign-offs |
+
+| release | change | commit |
+|---|---|---|
+| 1.0 | the block | 9522c81 |
+| 1.1 | `STATUS` bit 5, writeback sent, in the top's metal layers | c35a4a8 |
+| 1.2 | SRAM clock gates in the bank, as a placement change | 6cf1858, not yet released |
+
 ## Targets and results
 
 Each figure names the run that made it. Sign-off figures are the `signoff`
@@ -174,8 +238,14 @@ installs the Debian packages it uses.
 | `make eco-layout`, `make eco-final` | release 1.1's metal-only change on the routed top of release 1.0, as the `wb_sent` variant, and the flow's finish steps on it |
 | `make eco-drc-windows` | release 1.1: sign-off's `drc` with `--seed 7` beside the change's sign-off run, and a count that fails unless every window holding a wire of a changed net was judged |
 | `make eco-signoff`, `make eco-own`, `make eco-handoff` | release 1.1's sign-off configuration (`signoff/l2f_top_wb_sent.toml`), its own checks (flat timing, clock report, shares, reset, models, scan shift) and its hand-off views (`build/handoff_wb_sent`, committed by `make eco-handoff-commit` to `views/release_1_1`) |
-| `make signoff` | every level from a clean checkout to GDS with its ECO round, the extracted copies and hand-off views that sign-off reads, the sign-off command at each level and the checks above, then release 1.1 the same way |
-| `make release` | the same from a clean checkout with each level's sign-off as a release run (`signoff run --release`) after a run of its recorded checks with `--record` (`make bank-record`, `make top-record`), and `make eco-drc-windows` last; the bank's runs go beside the top's flow, the committed views and manifest are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
+| `make sram-cg-sources`, `make sram-cg-synth` | release 1.2: the patch of `eco/sram_cg` applied after release 1.1's to a copy (`build/eco/sram_cg/src`), and the patched bank's synthesis, the reference for equivalence |
+| `make duty-release-1-1`, `make sram-cg-duty` | the duty of each SRAM's `ce_in` and of its gate's enable over the workload run, with the saving that they predict |
+| `make sram-cg-layout`, `make sram-cg-final` | release 1.2's placement change on the routed bank of release 1.0, as the `sram_cg` variant, and the flow's finish steps on it |
+| `make sram-cg-top`, `make sram-cg-handoff` | the new bank's views, release 1.1's top streamed again with the new bank's GDS, and the hand-off of release 1.2 (`build/handoff_sram_cg`, committed by `make sram-cg-handoff-commit` to `views/release_1_2`) |
+| `make sram-cg-interface` | every arc of the new bank's models against release 1.0's, and its LEF apart from the first line |
+| `make sram-cg-bank-signoff`, `make sram-cg-top-signoff`, `make sram-cg-own`, `make sram-cg-drc-windows` | release 1.2's two configurations, its own checks, and sign-off's `drc` with further seeds until every bank window holding a changed net is judged |
+| `make signoff` | every level from a clean checkout to GDS with its ECO round, the extracted copies and hand-off views that sign-off reads, the sign-off command at each level and the checks above, then releases 1.1 and 1.2 the same way |
+| `make release` | release 1.2 from a clean checkout: release 1.0's bank and top and release 1.1's change are built without being signed off again, then release 1.2 is built, handed off, and its two configurations are signed off as release runs (`signoff run --release`) after runs of their recorded checks, with its own checks and DRC windows; the committed views of release 1.2 are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
 
 `make test` runs three lists side by side:
 
@@ -186,7 +256,11 @@ installs the Debian packages it uses.
 - the flow: the bank through global placement, `signoff run --early` on it,
   the floorplan check on it, and the top's synthesis against views of that
   bank with `signoff run --early` on the top's netlist; then release 1.1's
-  reset check and `--only lock,design,bench,coverage` on `l2f_top_wb_sent`.
+  reset check and `--only lock,design,bench,coverage` on `l2f_top_wb_sent`,
+  and release 1.2's reset check.
+
+The first two lists also run `--only lock,design,bench,coverage` on
+`l2f_bank_sram_cg` and `l2f_top_sram_cg`.
 
 It ends with a line `N passed, N failed`. On a clean clone of commit
 f0ee95c it passed 14 of 14 in 17 minutes with an empty HOME, at the lowest
@@ -207,6 +281,9 @@ under Mutants.
 
 `signoff/pending` is empty. These are open or were not checked:
 
+- Release 1.2: the items in its status paragraph above (held nets that the
+  layout script's repair touches, 20 bank DRC windows not judged, no release
+  run yet).
 - The bank's final database (`l2f_bank` ECO round) is not repeatable byte
   for byte: builds of the same sources have given it two sums of the same
   size, first differing at global route, while its DEF, netlist, SPEF
