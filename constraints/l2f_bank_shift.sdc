@@ -6,8 +6,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # MODE
-# Scan shift is on, and with it the test enable of every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed like every other input, against the shift budget below, so that
+# its edges into the scan flops and the clock gates' test enables are timed as the tester drives them.
 
 # DERATES
 set_timing_derate -early 0.95

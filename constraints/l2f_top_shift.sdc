@@ -13,8 +13,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Every scan flop takes its scan input while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed like every other input, against the shift budget below, so that
+# its edges into the scan flops and the clock gates' test enables are timed as the tester drives them.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]

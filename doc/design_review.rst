@@ -479,3 +479,102 @@ reads, snoop reads, S5 writes, ECC and injection write-backs and the
 initialisation sweep. Reset clears ``s5_write`` and blocks issue, ``ce_in`` is
 already low in shift, no port reaches ``ce_in``, and sign-off's power check
 counts gated clock activity and adds the fixed SRAM power on top.
+
+Release 1.3 review
+------------------
+
+The plan for the flush start that waits for owed responses, the pacing of
+configuration packets on channel 0 and the scan enable timed in shift was
+read against the requirements, the plan, the interface and the integration
+notes, without the RTL. Eight findings changed the documents. The first three
+came from definitions that the plan left loose; the RTL already counted as
+the fixes state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 35 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - A count of owed responses that ends when the merge takes a response
+       into its landing register lets the walk start while a ``FILLED``
+       waits there for a credit-bound snoop. The line's writeback request
+       then leaves two cycles before its ``FILLED``.
+     - high
+     - A response is owed until it leaves the landing register for an
+       output register, and a bank's one landing register keeps its
+       responses in order on both channels. The plan and the interface say
+       so.
+     - bench run ``ordering``, scenario B
+   * - H2
+     - A count read in the start packet's cycle misses a ``FILL`` that the
+       bank takes in that cycle, issues in the next cycle and serves, since
+       ``req_hold`` reaches issue two cycles after the start acts.
+     - high
+     - The count is taken in the cycle after the start acts, so it holds
+       every request taken up to and including the start's cycle. A request
+       taken later issues after ``req_hold`` and is refused.
+     - bench run ``ordering``, scenarios A and B
+   * - H3
+     - A ``BAD_REQUEST`` could pass a bank response that waits in a landing
+       register if the channel's owed count ended at the landing register.
+       A configuration packet behind a malformed one waits as long as it
+       does, which the configuration timing did not name.
+     - medium
+     - The channel's count also ends when the response leaves the landing
+       register, as the plan now states. The configuration timing names the
+       malformed request as a cause of waiting.
+     - none yet: no bench case holds a response in a landing register
+       behind a malformed request (open item)
+   * - H4
+     - The bank's timing models are written in ``func``, where ``scan_en``
+       is held at 0, so the top's shift sign-off sees no check at the
+       banks' ``scan_en`` pins, and the chip's STA sees none either. The
+       bank's 2.0 ns outside its pin and the top's 2.0 ns outside its port
+       leave the top's distribution delay to neither.
+     - medium
+     - Flat timing of both levels in shift times every path from the
+       ``scan_en`` port to each bank's scan flops, clock gates and SRAM
+       enables. No shift-mode model is written, and the README lists that.
+     - ``make repair-checks`` (flat timing, ``shift`` at SS and FF)
+   * - H5
+     - The interface started the walk in the cycle after the last owed
+       response is valid at the port; the design pulses ``walk_start`` in
+       that cycle.
+     - low
+     - The interface gives the cycle of the ``walk_start`` pulse.
+     - bench run ``ordering``
+   * - H6
+     - The integration notes did not give how soon after its ``FILLED`` or
+       ``UPDATED`` a line can be written back, which binds the L2 control.
+     - medium
+     - The notes give the earliest distance, from the design's stage
+       counts and the bench's measurement.
+     - bench run ``ordering`` prints the smallest distance seen
+   * - H7
+     - With several banks' responses ready, the k-th waits behind k
+       configuration responses, so "at most one cycle behind configuration
+       responses" was false.
+     - low
+     - Each configuration response delays the channel's tag responses by at
+       most one cycle.
+     - bench run ``ordering``, scenario C
+   * - H8
+     - The plan and the integration notes still held ``scan_en`` by case
+       analysis in shift and left the tester to switch it with the clock
+       stopped.
+     - low
+     - Both now give the shift budget of ``scan_en`` and its measured
+       slack. A capture pulse at the functional period still needs
+       ``scan_en`` settled first, since ``func`` holds it at 0.
+     - flat timing and both levels' sign-off in ``shift``
+
+Checked and found sound: a request taken after the start's cycle issues
+after ``req_hold`` and is refused, no counted response waits for the walk or
+the flush, a bank counts as done only after its walk has run, a reset in the
+middle clears the counts, and the flush throughput and the snoop latency are
+unchanged.

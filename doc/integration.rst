@@ -548,6 +548,19 @@ has walked all its sets with its victim queue empty, the writeback buffer is
 empty and all 8 credits are back, for two cycles together. The data banks
 must therefore keep returning credits until the end.
 
+A selected bank begins its walk only once every tag request that it took up
+to the start packet's reference cycle has been answered at the port, so a
+response held for a credit also holds back the walk of its bank. A line
+that a ``FILL`` or ``UPDATE`` wrote before the start therefore leaves on the
+``wb_`` port no sooner than 10 cycles after its ``FILLED`` or ``UPDATED``
+was valid at the response port, and the L2 control must have written the
+line's data into its way by then (see `Writebacks, credits and ordering`_).
+The 10 cycles are derived from the stage counts for a line in set 0, the
+first set that a walk reads (the ``walk_start`` pulse in the cycle of the
+response, the walker's read in S0 a cycle after the bank registers it, the
+queue entry at S3 and five cycles from the queue to the port). The bench's
+two cases, in sets 30 and 20, saw 72 and 52 cycles.
+
 .. list-table:: Flush duration
    :header-rows: 1
 
@@ -564,8 +577,10 @@ must therefore keep returning credits until the end.
      - about 32,800 (30.8 us)
      - from the line above
 
-With credits returned L cycles after the request the flush writes back
-8 / (L + 2) lines a cycle, at most one line every two cycles.
+With credits returned L cycles after the request, for L of 14 and more, the
+flush writes back 8 / (L + 2) lines a cycle at every victim queue depth.
+Faster returns raise the rate up to one line a cycle, which depth 12 reaches
+at L = 6. At depth 4 a flush with L = 6 takes 1.05 cycles per line.
 
 Writebacks, credits and ordering
 --------------------------------
@@ -591,10 +606,17 @@ control, the data banks and the interconnect:
   the response of the snoop that cancelled it has left, and every ``FILLED``
   only after the responses of earlier snoops to its bank. The L2 control may
   refill the way as soon as it has the answer.
-- The L2 control must write a filled line's data into its way before it sends
-  the next ``FILL`` to the same set. Otherwise that line can be displaced
-  before its data is in the way, and its writeback would carry the older
-  line's data.
+- The L2 control writes a filled line's data into its way once it has the
+  ``FILLED``, and must have done so before the data banks take that line's
+  writeback request, or the writeback would carry the older line's data. A
+  flush's walk makes no writeback request for a line before the ``FILLED``
+  or ``UPDATED`` of the ``FILL`` or ``UPDATE`` that wrote it has been valid
+  at the port, and the earliest comes 10 cycles after that response (see
+  `Flush programming`_). An ``UPDATED`` is therefore handled like a ``FILLED``: the
+  L2 control writes the updated line's new data when it has the ``UPDATED``.
+  Apart from a walk, a line is written back only when a later ``FILL`` to
+  its set displaces it, so the L2 control must write the data before it
+  sends the next ``FILL`` to the same set.
 - The L2 control reads a line from the system before it sends its ``FILL``.
   The interconnect must not order that read ahead of an earlier snoop of the
   line, nor snoop the line until the fill is done.

@@ -338,12 +338,15 @@ after the responses of every earlier request on its channel. The exception
 is a configuration packet on channel 0 with an unknown register index, which
 is answered like any other configuration packet.
 
-A ``FILL`` that displaces a dirty line is answered only after that line's
-writeback request has left the ``wb_`` port, or after the response of the
-snoop that cancelled the writeback has left the ``snp_rsp_`` port. Every
-``FILLED`` response also waits until the responses of the snoops to its bank
-that were in flight when it reached the top have left, so that no snoop reads
-its data from a way that the fill has already handed to a new line. The L2
+A ``FILL`` that displaces a dirty line is answered in a later cycle than the
+one in which that line's writeback request is valid at the ``wb_`` port, or
+the cancelling snoop's response at the ``snp_rsp_`` port. Every ``FILLED``
+response also waits until the responses of the snoops to its bank that were
+in flight when it reached the top have left, so that no snoop reads its data
+from a way that the fill has already handed to a new line. A snoop is in
+flight from the cycle it leaves the snoop port's input queue for its bank
+until its response leaves. The response does not wait for a snoop still in
+that queue, which reaches the set after the fill's write. The L2
 control may therefore write the new line's data into the way as soon as it
 has the response, because the data banks have by then received the old
 line's writeback request or the snoop's data transfer request first.
@@ -446,8 +449,10 @@ changes nothing. A queued victim carries the state that it had in the tags,
 and WU is set on it when that state was M.
 
 A snoop accepted in cycle a is answered in cycle a+7 when its bank has no
-other snoop, request or walk in hand. While its bank walks, the answer comes
-in a+7 or, when the snoop meets a walk write, in a+8.
+other snoop, request or walk in hand (a response waiting in the bank's
+response queue does not count). This holds for every type, unknown types
+included, and for a snoop answered from a queued victim. While its bank
+walks, the answer comes in a+7 or, when the snoop meets a walk write, in a+8.
 
 Writeback port
 --------------
@@ -515,6 +520,9 @@ Configuration registers
      - R
      - [3:0] credits held, [8:4] writeback buffer entries, [19:12] banks done
 
+A configuration packet acts in its reference cycle, two cycles before its
+response is valid at the port.
+
 A write of ``CTRL`` with [0] set starts a flush of the banks in the mask and
 is answered ``CFG_OK`` at once. While a flush is in progress such a write is
 answered ``BUSY``. Busy reads 1 from the start write onward. The flush is
@@ -526,20 +534,35 @@ and is answered ``CFG_OK``, during a flush too. A read of ``CTRL`` or
 ``INJECT`` returns 0, and a write of ``LEVELS`` changes nothing and is
 answered ``CFG_OK``.
 
-``STATUS`` bits 1 to 3 and the error count and place are sticky. Writing 1 to
-a bit clears it, and writing 1 to bit 2 also clears the count and place. The
-place is that of the first error after the last clear. Of errors that several
-banks report in one cycle, the lowest-numbered bank's is taken. The count
-saturates at 255.
+The sequencer pulses ``walk_start`` to each selected bank in the cycle
+after the start packet's reference cycle or, when the bank still owes
+responses to tag requests that it took up to and including that cycle, in
+the cycle in which the last of those responses is valid at the port,
+whichever is later. A response held in the top's landing register for the
+bank counts as owed. Every request ahead of the start packet on channel 0 is
+among those taken. A walk therefore makes no writeback request for a line
+before the ``FILLED`` or ``UPDATED`` response of the ``FILL`` or ``UPDATE``
+that wrote the line has been valid at the port, whatever held that response
+(its displaced victim's writeback, snoops to its bank, earlier responses of
+its bank, or the merge at the top). While such a response waits, for example
+for a credit, the walk of its bank begins later than the start.
 
-A ``CFG_READ`` returns the register as it stands two cycles before its
-response is valid at the port. Credits held in ``LEVELS`` falls in the cycle
-in which a writeback request is valid at the port, and rises in the second
-cycle after a cycle in which ``wb_credit`` is high. ``STATUS`` bit 3 reads 1
-from the second cycle after the ignored credit. Bit 12+n of ``LEVELS`` is
-bank n's ``walk_done``, registered once. It reads 0 from reset until the end
-of the bank's first walk, and after that 1 while the bank has walked every
-set since its last start and its victim queue is empty.
+``STATUS`` bits 1 to 3 and the error count and place are sticky. Writing 1 to
+bit 1, 2, 3 or 5 clears it, and writing 1 to bit 2 also clears the count and
+place. A write changes no other bit. The place is that of the first error
+after the last clear. Of errors that several banks report in one cycle, the
+lowest-numbered bank's is taken. The count saturates at 255.
+
+A ``CFG_READ`` returns the register as it stands in its reference cycle.
+Credits held in ``LEVELS`` falls in the cycle in which a writeback request is
+valid at the port, and rises in the second cycle after a cycle in which
+``wb_credit`` is high. ``STATUS`` bit 3 reads 1 from the second cycle after
+the ignored credit. Bit 12+n of ``LEVELS`` is bank n's ``walk_done``,
+registered once. It reads 0 from reset until the end of the bank's first
+walk, and after that 1 while the bank has walked every set since its walk
+last started and its victim queue holds no entry, counting the one that a
+``FILL`` reserves from its issue to S3, so the bit can read 0 while a
+``FILL`` to the bank is in flight.
 
 ``STATUS`` bit 5, writeback sent, tells software whether a dirty line has
 left the block since the bit was last cleared, so that the power controller
@@ -553,10 +576,13 @@ added in release 1.1. In release 1.0 it reads 0, like every unused bit.
   the port, and stays set.
 - A ``STATUS`` write with bit 5 set clears it in cycle C, the cycle two before
   that write's ``CFG_OK`` is valid at the port, which is the reference cycle
-  of the read rule above. The bit then reads 0 from cycle C+1. With channel
-  0's queue empty, a configuration packet accepted in cycle A acts in cycle
-  A+1 and is answered in cycle A+3. It can wait in channel 0's queue behind a
-  request for a busy bank, so C can also be any number of cycles later.
+  of the read rule above. The bit then reads 0 from cycle C+1. With no tag
+  request ahead of it in channel 0's queue and no tag response for channel 0
+  waiting, a configuration packet accepted in cycle A acts in cycle A+1 and
+  is answered in cycle A+3. It can wait behind a request for a busy bank,
+  behind a malformed request that waits until its channel owes no response,
+  or a cycle for a tag response (see "Where requests meet"), so C can also
+  be later.
 - With ``wb_valid`` high in cycle C the set wins, and the bit stays set. A
   ``wb_valid`` in any cycle after C sets it again from the next cycle.
 - A start write of ``CTRL`` leaves it as it is, and so do a flush's start and
@@ -572,7 +598,11 @@ next word that the bank writes to any of its SRAMs has the first bit, and
 with [1] set also the second bit, inverted. Bits are numbered 0 to 63 within
 the 64-bit SRAM word, where [31:0] holds the codeword of way 2m and [63:32]
 that of way 2m+1 in SRAM m. Bits [25:0] of a codeword are the entry
-{state, tag} and [31:26] its check bits.
+{state, tag} and [31:26] its check bits. When operations already in flight
+in the bank write after the ``INJECT`` is written, which of their writes
+takes the error is free. A second ``INJECT`` to a bank whose injection is
+still armed replaces it. When the first and second bit are the same, that
+bit is inverted once.
 
 Bank partition ports
 --------------------
@@ -581,7 +611,8 @@ The bank is hardened once and placed eight times. All its outputs leave from
 registers, apart from bits [35:8] of ``rsp_data``, which are tied to 0. Its
 inputs are registered at its pins except ``walk_start``, which is used at once
 so that ``walk_done`` is low in the next cycle, and ``scan_en``, which is
-static in each mode. The top drives ``walk_start`` from a register.
+static in each mode. The top drives ``walk_start`` from the sequencer's
+start count through a few gates.
 ``rsp_ready`` and ``vic_ready`` are registered with the offer that they take,
 and the bank acts on the take in the next cycle.
 
@@ -732,7 +763,8 @@ and the bank acts on the take in the next cycle.
    * - ``walk_done``
      - out
      - 1
-     - every progress bit set and the victim queue empty
+     - every progress bit set and no victim queue entry allocated or
+       reserved
    * - ``walk_init_done``
      - out
      - 1
@@ -797,7 +829,9 @@ Where requests meet
 
    * - meeting
      - outcome
-   * - both request channels to one bank in one cycle
+   * - requests of both channels that reach the heads of their queues for
+       one bank in one cycle (as two accepted in one cycle with both queues
+       empty do)
      - the bank takes channel 0's request at the first such meeting after
        reset, and the channels take turns at every later meeting at that
        bank; the other request waits at the head of its channel's two-entry
@@ -805,7 +839,7 @@ Where requests meet
    * - two requests to one set
      - when the first is a ``FILL`` or ``UPDATE``, the second issues after the
        first's write slot; order as received
-   * - snoop and request to one bank in one cycle
+   * - a snoop and a request to one idle bank accepted in one cycle
      - the snoop issues first
    * - snoop against the walk of its set
      - if the walker's read of the set issued first, the snoop waits for the
@@ -839,13 +873,24 @@ Where requests meet
    * - victim entering the buffer while a snoop to its line is in flight
      - counted against that snoop as if found by its search
    * - ``LOOKUP``, ``FILL`` or ``UPDATE`` against a queued victim
-     - ``WB_PENDING``, nothing changes
+     - ``WB_PENDING`` unless its set holds a double-bit error, nothing
+       changes
    * - ``FILL`` with no free victim queue entry
      - waits in the bank until an entry is free
    * - ``FILL`` or ``UPDATE`` during a flush of its bank
-     - ``REFUSED``
+     - accepted in or after the start packet's reference cycle: ``REFUSED``;
+       accepted earlier: served, before the walker reads its set, or
+       ``REFUSED``
    * - ``LOOKUP`` and snoops during a flush
      - served as usual
+   * - configuration and tag responses on channel 0's response port
+     - when configuration responses would be valid in two consecutive
+       cycles while a tag response for channel 0 is ready to leave, the
+       second configuration packet waits one cycle at the head of channel
+       0's queue and the tag response is valid between the two; while tag
+       responses for channel 0 wait, back-to-back configuration packets act
+       at most every other cycle, so each configuration response delays the
+       channel's tag responses by at most one cycle
    * - ``CTRL`` start while busy
      - ``BUSY``, nothing changes
    * - ``STATUS`` read right after a start

@@ -164,6 +164,22 @@ is about 165,600 cells, against the requirement's about 174,000.
      - configuration registers, start, bank mask, completion, status, error
        injection
 
+The response merge registers each bank's head in a landing register and
+picks among the banks round robin. The sequencer's responses and
+``BAD_REQUEST`` answers are one-cycle pulses without storage, so they take
+their channel's output register ahead of the banks. A ``BAD_REQUEST`` goes
+only when its channel owes no response, so it never holds a bank response
+back. Configuration packets could hold bank responses back without bound,
+since one can act in every cycle. When the response of the configuration
+packet that acted in the previous cycle takes channel 0's output register
+and a bank response for channel 0 is ready to leave, the configuration
+packet at the head of channel 0's queue is therefore held for one cycle. The
+bank response takes the free cycle, so each configuration response delays
+the channel's bank responses by at most one cycle, and every configuration
+response is valid two cycles after its packet acts. A response counts as
+owed on its channel until it leaves the landing register, so a
+``BAD_REQUEST`` never passes one that waits there.
+
 ``VQ_DEPTH`` is a parameter of the bank package. The RTL sets it to 12, the
 depth nearest the planned total of cells, and any value from 4 to 12 is
 accepted (see `Main sizes and margins`_).
@@ -342,9 +358,11 @@ same bank in the table of snoops in flight, whether the bank has answered it
 yet or not, and the response waits until each of those has left the port,
 including one that waits at the top for a credit. A snoop answered from the
 displaced line before the fill would otherwise have its data read after the
-L2 control has written the new line into the way. A snoop that issues later
-reaches the set after the fill's write, by the set hazard, and sees the new
-line.
+L2 control has written the new line into the way. A snoop holds its slot in
+the table from the cycle it leaves the snoop port's input queue for its bank
+until its response leaves. One that still waits in that queue is not noted,
+and needs no waiting, because it reaches the set after the fill's write, by
+the set hazard, and sees the new line.
 
 An ``UPDATE`` writes the new state into the way that holds the line, answers
 ``UPDATED``, and answers ``MISS`` when the line is not present.
@@ -370,9 +388,11 @@ In S3 the walker decides every way of the set it read:
 Free entries are those neither allocated nor reserved by a ``FILL``. No
 ``FILL`` reserves an entry while the walker's read is in S3 (see `Issue
 rules`_). Several entries can be filled in one cycle, in way order, the k-th
-dirty way taking the k-th free entry. The set's progress bit is set by the
-write in S5 only when every way ends invalid. A set with dirty ways left over
-is read again on a later pass. With ``VQ_DEPTH`` 4 a fully dirty set takes at
+dirty way taking the k-th free entry. The set's progress bit follows the
+ways as the walker writes them, and the write in S5 sets it only when every
+way ends invalid. An error injected into that write therefore stays in the
+set and is reported by the next walk. A set with dirty ways left over is
+read again on a later pass. With ``VQ_DEPTH`` 4 a fully dirty set takes at
 least two passes.
 
 Victim path
@@ -480,8 +500,8 @@ ECC handling
   request response sets payload bit 7 when any way of the set was corrected.
   A corrected way that the operation does not change is written back as read.
 - A ``LOOKUP``, ``FILL`` or ``UPDATE`` that finds a double-bit error in any
-  way of its set answers ``ECC_ERROR`` and changes nothing. A snoop answers
-  ``Error`` alone and changes nothing, even when its line is queued.
+  way of its set answers ``ECC_ERROR``, and a snoop answers ``Error`` alone.
+  Either changes nothing, even when its line is queued.
 - The walker invalidates a way with a double-bit error, because its address
   is lost, and reports the set and way on ``walk_err_``. The sequencer sets
   ``STATUS`` bit 2, counts the error (saturating at 255) and keeps the bank,
@@ -534,11 +554,30 @@ Start
 A ``CFG_WRITE`` of ``CTRL`` with bit 0 set starts a flush of the banks in
 bits [15:8] and is answered ``CFG_OK`` at once. While busy is 1, such a write
 answers ``BUSY`` and changes nothing. Busy reads 1 from the start write on, so
-a ``STATUS`` read behind the start packet sees it. In one cycle the sequencer
-raises ``req_hold`` and pulses ``walk_start`` to every selected bank. Every
-``FILL`` or ``UPDATE`` that issues from then on is refused, so none can add a
-line to a set already walked. A ``FILL`` that issued earlier writes before the
-walker reads its set, by the set hazard.
+a ``STATUS`` read behind the start packet sees it. In the cycle after the
+start packet acts, the sequencer raises ``req_hold`` to every selected bank.
+Every ``FILL`` or ``UPDATE`` that issues from then on is refused, so none can
+add a line to a set already walked. A ``FILL`` that issued earlier writes
+before the walker reads its set, by the set hazard.
+
+The sequencer pulses ``walk_start`` to a selected bank only once the bank's
+responses to the tag requests that it took up to the start have left the
+port, so that the L2 control has the ``FILLED`` or ``UPDATED`` of every line
+that those requests wrote before the walker can queue the line. At the start the sequencer takes, for each
+selected bank, the count of responses that the request distribution holds as
+owed by that bank in the cycle after the start packet acts: requests taken
+up to and including the start packet's cycle, less responses that the
+response merge has moved from the bank's landing register to a channel's
+output register up to that cycle. It then counts the number down as the
+merge moves that bank's responses out. A bank's responses pass through its
+one landing register in the order in which it took its requests, on both
+channels, so the count reaches 0 exactly when the last of those responses
+is in an output register, and ``walk_start`` goes to the bank in the cycle
+in which that response is valid at the port. A bank
+that owes nothing is started in the cycle after the start packet acts, as
+the clean sweep figures assume. A response held for a victim's credit, for
+snoops or behind the bank's other responses delays the walk of its bank by
+as long.
 
 A start clears complete. The error fields and the credit overflow flag stay
 until they are written with 1.
@@ -555,10 +594,10 @@ Completion and status
 ~~~~~~~~~~~~~~~~~~~~~
 
 A bank's ``walk_done`` is high when every progress bit is set and its victim
-queue holds no entry. Since an entry lives until its writeback is sent or
-cancelled, the flag covers victims on their way to the top. The sequencer
-counts a bank's flag only after it has seen it low since the start, so the
-flags of a previous flush are not taken for this one.
+queue holds no entry, allocated or reserved. Since an entry lives until its
+writeback is sent or cancelled, the flag covers victims on their way to the
+top. The sequencer counts a bank's flag only after it has seen it low since
+the start, so the flags of a previous flush are not taken for this one.
 
 The flush is complete when, for two cycles together, every selected bank's
 counted flag is high, the writeback buffer is empty and 8 credits are held.
@@ -626,10 +665,13 @@ Credit loop
 
 With the data banks returning each credit 14 cycles after its request, one
 credit goes round in 2 + 14 = 16 cycles. Eight credits then carry eight lines
-every 16 cycles, one line every two cycles. The loop is the only throughput
-limit of a flush. A faster return only helps, and with a return of L cycles
-the rate is 8 / (L + 2) lines a cycle, capped at one line a cycle by the
-one-cycle issue.
+every 16 cycles, one line every two cycles. With a return of L cycles the
+rate is 8 / (L + 2) lines a cycle, and for L of 14 and more the loop is the
+only throughput limit of a flush at every depth from 4 to 12, as long as the
+dirty lines are spread over the banks (see `Victim queue depth`_). A faster
+return raises the rate up to one line a cycle, the limit of the one-cycle
+issue, which depth 12 reaches at L = 6. At depth 4 a flush with L = 6 takes
+1.05 cycles per line.
 
 Clean sweep
 ~~~~~~~~~~~
@@ -707,10 +749,10 @@ victim every 16 cycles each.
   pass, while the walker goes on with other sets.
 
 The rate holds across the accepted range whenever the dirty lines are spread
-over the banks, as consecutive lines are. A flush whose dirty lines all sit in
-one bank is the case where depth 4 is only just enough. The sign-off bench
-runs at the RTL's depth of 12, and ``make bench-depths`` runs the same
-workload at 4 and 8.
+over the banks, as consecutive lines are. With every dirty line in one bank,
+that bank's victim path sets the rate, at about 2.1 cycles per line at depth
+12 and about 4.1 at depth 4. The sign-off bench runs at the RTL's depth of
+12, and ``make bench-depths`` runs the same workload at 4 and 8.
 
 Writeback buffer and sent list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -260,11 +260,14 @@ too.
   snoop whose line was refilled and answers from the tags.
 - A FILL reserves a queue entry at issue even when its set has a free or a
   clean way. In the same cycle the walker's S3 takes a free entry before S0
-  can reserve it. A reserved entry does not hold ``walk_done`` low.
+  can reserve it. The model lets a reserved entry leave ``walk_done`` high,
+  while the RTL holds it low, which can only delay completion.
 - The S2 cancel acts on the queue entry only if it still holds the snooped
   line (case k).
 - A ``FILLED`` response leaves only after the responses of the snoops that
-  the bank answered before the fill (case i).
+  the bank answered before the fill (case i). The RTL waits for every snoop
+  to the bank that is in flight when the response reaches the top, which
+  covers these.
 
 The environment follows ACE and the specification. These rules of the L2
 control must be in the integration notes:

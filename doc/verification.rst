@@ -330,3 +330,59 @@ The mutants of ``l2f_bank_sram_cg`` passed with the seven survivors of
 release 1.0's draw listed above. The draw put no mutant in the new enable. A
 mutant that only holds a gate open changes no port, and one that closes it
 on an access would fail the assertion, as the planted fault does.
+
+Release 1.3
+-----------
+
+Release 1.3 repairs two faults at the ports and times the scan enable in
+shift. The RTL, bench and model changes are patches in ``eco/repair``,
+applied after those of releases 1.1 and 1.2, and ``l2f_top_repair`` and
+``l2f_bank_repair`` run twelve runs on the patched copy (the bank's ten, as
+it has no ``wb_sent`` runs). The new run is ``ordering``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scenario
+     - cases
+   * - A, flush behind a held ``FILLED``
+     - every credit out; set 30 of bank 5 filled with eight lines in S and
+       the line of way 0 updated to M; a ``FILL`` in M of another line of the
+       set, which displaces it and waits for its writeback; a start of bank
+       5 twenty cycles later and three credits a hundred cycles after that
+   * - B, ``FILLED`` held behind a snoop
+     - a dirty line of bank 3 written back with its credit kept; a
+       ``READ_SHARED`` to it six cycles later; a ``FILL`` in M into an empty
+       way of set 20 twelve cycles after that, whose ``FILLED`` waits for the
+       snoop; a start of bank 3 twenty cycles later
+   * - C, configuration reads in every cycle
+     - a ``LOOKUP``, then a ``FILL``, on channel 0 to an idle bank, followed
+       by 400 back-to-back ``CFG_READ`` packets of ``STATUS`` or of
+       ``LEVELS``, with credits and a writeback changing the values read;
+       the tag response must come within 24 cycles of its acceptance
+
+Two checks are new in every run. A line may not be written back before the
+``FILLED`` or ``UPDATED`` of the request that wrote it has been valid at its
+channel, the model telling which copy of the line is leaving. A
+configuration response on channel 0 is never sooner than three cycles after
+the packet's acceptance or one cycle after the previous configuration
+response, comes exactly then when no other request of channel 0 is
+outstanding, and may come one cycle later only where a tag response takes
+that slot. The ``wb_sent`` run's clear case now takes the clear cycle as the
+acceptance cycle plus one, since only configuration packets use channel 0
+there, where it took the latency of the first read after reset. The model
+serves a ``FILL`` or ``UPDATE`` that its bank took before a start, and
+charges a writeback from a set with both a pending walk and a fill in flight
+to that fill's displaced line.
+
+On the release 1.2 RTL the ``ordering`` run fails in all three scenarios: in
+A the writeback request of the filled line comes four cycles before its
+``FILLED`` (cycle 691 against 695), in B 104 cycles before it, and in C the
+tag response comes 404 cycles after acceptance, behind all 400
+configuration responses. On the repaired RTL it passes, with the tag
+response 9 cycles after acceptance and the writebacks 72 (set 30) and 52
+(set 20) cycles after their ``FILLED``. The other eleven runs pass on both,
+with the four figures unchanged (2.000, 526, 8, 2), and coverage on the
+repaired RTL reads 100% of 1,358 lines and 465 branches. The order check has
+no directed case for an ``UPDATE`` of a line that is already dirty, which it
+judges at the ``UPDATED``.

@@ -1,10 +1,11 @@
 # FULL SIGN-OFF
-# Every level from the committed sources to GDS, then the sign-off command at each level and the project's
-# own checks. It takes hours, so CI does not run it.
+# Every level of the current release from the committed sources to GDS, then the sign-off command at each
+# level and the project's own checks (mk/repair.mk). It takes hours, so CI does not run it. The targets of
+# earlier releases stay in the make files.
 .PHONY: signoff signoff-bank signoff-top signoff-own views release bank-record top-record
 
 signoff:
-	@$(MAKE) --no-print-directory -k signoff-bank signoff-top signoff-own signoff-change signoff-sram-cg
+	@$(MAKE) --no-print-directory signoff-repair
 
 # Each level's sign-off reads what make builds beside the flow: its faults check reads the extracted copies
 # of the final databases (targets-extract-*) and, at the top, the hand-off models; its rebuilt check
@@ -26,7 +27,7 @@ signoff-own: signoff-top
 	$(MAKE) --no-print-directory -k check-reset-x check-scan-final targets
 
 # RELEASE
-# Release 1.2 from a clean checkout: what it starts from is built without being signed off again, and its two
+# Release 1.3 from a clean checkout: what it starts from is built without being signed off again, and its two
 # configurations are signed off as release runs (--release) after runs that record their figures. Steps,
 # times and verdicts in build/release. See tools/release.sh.
 release:

@@ -117,17 +117,20 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 # The round takes one extraction of its own, so that it need not wait for a
 # sign-off run; TOP_ECO_EXTRACT= (empty) takes sign-off's parasitics instead.
 TOP_ECO_EXTRACT ?= 1
+# The round may take other bank views than the stages before it (TOP_ECO_VIEWS), without a new tree.
+TOP_ECO_VIEWS ?= $(TOP_VIEWS)
+TOP_ORFS_ECO = $(TOP_ORFS_COMMON) BANK_VIEW_DIR=$(abspath $(TOP_ECO_VIEWS))
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/l2f_top/eco
 TOP_ECO_SIGNOFF ?= build/signoff/l2f_top
 TOP_ECO_SPEF = $(TOP_RESULTS)/6_final_eco_input.spef
 TOP_ECO_PARASITICS = $(if $(TOP_ECO_EXTRACT),WC $(abspath $(TOP_ECO_SPEF)) BC $(abspath $(TOP_ECO_SPEF)),\
 	WC $(abspath $(TOP_ECO_SIGNOFF))/parasitics/SS.spef BC $(abspath $(TOP_ECO_SIGNOFF))/parasitics/FF.spef)
 top-eco:
-	$(if $(TOP_ECO_EXTRACT),$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	$(if $(TOP_ECO_EXTRACT),$(TOP_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  EXTRACT_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) EXTRACT_SPEF=$(abspath $(TOP_ECO_SPEF)))
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2f_top/eco.tcl \
+	$(TOP_ORFS_ECO) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2f_top/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_PARASITICS='$(TOP_ECO_PARASITICS)'
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
+	$(TOP_ORFS_ECO) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
 	  do-6_report do-gds
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds flow/l2f_top/eco.tcl flow/lib/extracted_slew.tcl \
