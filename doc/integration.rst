@@ -803,11 +803,17 @@ before the next one. The minimum delay is 0 for hold. Flat timing of the
 released block (``l2f_top_release_1_0_run_2`` after its ECO round) meets
 shift setup by 7.49 ns at SS and shift hold by 5.7 ps at FF.
 
-``scan_en`` must be 0 in function and 1 in shift. Both SDCs hold it constant
-by case analysis, so no sign-off check times its own edges, and its
-distribution delay has not been measured. The tester must therefore let
-``scan_en`` settle before the first shift edge and before the capture edge,
-for example by switching it while ``clk`` is stopped.
+``scan_en`` must be 0 in function and 1 in shift. In shift it is timed like
+every other input, with 2.0 ns outside the block: it may change from the
+mean clock arrival at the port registers after a shift edge and must be
+settled 2.0 ns after it. In the bank's shift sign-off timing (``l2f_bank_repair``) it meets setup by
+7.2 ns at SS and hold at FF, its closest hold path being SRAM 0's chip
+enable. The top's shift timing of it, and flat timing of both levels,
+have not been run on release 1.3 yet. The functional SDC holds it at 0, so
+a capture pulse at the functional period is timed only once ``scan_en`` has
+been low for a full shift cycle or ``clk`` was stopped while it fell. The
+timing models are written in ``func``, so they carry no check on
+``scan_en``, and the chip's own timing of it rests on this budget.
 
 Spare cells and metal-only changes
 ----------------------------------

@@ -921,8 +921,10 @@ and stitched by location. Each bank has one chain, which ends at the top in
 the two top flops nearest its ``scan_out`` port, and the top has two more,
 one for each half of the spine. Chains 0 to 7 run through ``u_bank0`` to
 ``u_bank7`` and chains 8 and 9 through the top, on ``scan_in[9:0]`` and
-``scan_out[9:0]``. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``
-by case analysis. The SRAM wrappers hold chip enable low in shift, so scan
+``scan_out[9:0]``. ``scan_en`` is held at 0 in ``func`` by case analysis.
+In ``shift`` it is an input like the others, with 2.0 ns outside the block,
+so its paths to every scan enable, clock gate test enable and SRAM wrapper
+are timed at SS and FF. The SRAM wrappers hold chip enable low in shift, so scan
 shift leaves the tags as they were.
 
 Power

@@ -135,8 +135,8 @@ paths never saw a slow edge, while the top drove some bank pins at up to
      - 0, 2000 ps
      - 0, 2000 ps
 
-``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
-The flow itself times it free, so that its fanout is buffered and hold repair
+``scan_en`` is held at 0 in ``func`` by case analysis and takes the 2.0 ns
+budget of every shift input in ``shift``. The flow itself times it free, so that its fanout is buffered and hold repair
 covers the shift paths.
 
 Bank outline

@@ -16,6 +16,60 @@ The picture shows the routed top of release 1.0 (run
 blocks, south row R0 and north row MX, with the top's logic in the spine
 between them.
 
+## Release 1.3
+
+Release 1.3 repairs two faults at the ports and times the scan enable in
+shift:
+
+- A flush start pulses a selected bank's `walk_start` only once every
+  response that the bank owed for tag requests taken up to the start
+  packet's reference cycle is valid at the port. Before, a line that a
+  `FILL` or `UPDATE` had just written could be written back before its
+  `FILLED` or `UPDATED`, so that the data banks read the way before the L2
+  control had written it. A bank that owes nothing starts in the same cycle
+  as before.
+- When the previous configuration packet's response holds channel 0 and a
+  tag response for channel 0 is ready, the next configuration packet waits
+  one cycle. Before, configuration packets in every cycle held the channel's
+  tag responses back for as long as they came.
+- Both shift SDCs leave `scan_en` free, with the 2.0 ns budget of every
+  shift input, where they held it at 1 by case analysis, so sign-off and
+  flat timing time it in shift at SS and FF.
+
+The interface specification, the plan and the integration notes state the
+new rules (the walk start, the pacing of configuration packets, and that a
+line leaves on the `wb_` port no sooner than 10 cycles after its `FILLED`
+or `UPDATED`). The RTL, bench and model changes are patches in
+`eco/repair`, applied after those of releases 1.1 and 1.2 to a copy
+(`make repair-sources`). The top is laid out again from that copy
+(`make repair-top-place`, `make repair-top`, work folder
+`build/l2f_top_repair`), around the bank of release 1.2, whose layout does
+not change. The configurations are `l2f_bank_repair` and `l2f_top_repair`.
+Release 1.1's metal-only change (`make eco-final`) and release 1.2's top
+streamed again (`make sram-cg-top`) are not part of this build; they stay in
+the make files, and `make release` at commit 2ee7124 builds them.
+
+**Status: not yet signed off.** On a build of commit e5b7f4f (run
+`l2f_top_repair_1`, `runs/l2f_top_repair_1.rst`) the new top was placed,
+clocked, routed with no overflow and no violation left, and taken through
+its ECO round (flow's figures: setup +4.2 ps, hold +5.0 ps). The unchanged
+bank passed 31 checks of `l2f_bank_repair`, among them timing in `shift`
+with `scan_en` free (setup +7.24 ns at SS, hold +6.2 ps at FF) and power
+14.268 mW, and failed only `record`, since its recorded figures were not
+yet in `runs/signoff.csv`. The new top's extraction, hand-off views
+(`views/release_1_3` does not exist yet), its sign-off, flat timing, the
+clock report, the shares, the IR split and the scan shift have not been run,
+so none of release 1.3's figures at the top is measured. CI passed 12 of 12
+on e5b7f4f.
+
+The new bench run `ordering` fails on the release 1.2 RTL in all three of
+its scenarios and passes on the repaired RTL (the verification note,
+"Release 1.3"). The other eleven runs and the four bench figures (2.000,
+526, 8, 2) are unchanged, coverage reads 100% of lines and branches, and the
+top's mutants pass with two survivors, both in the bank's RTL.
+
+## Release 1.0
+
 **Status: release 1.0, on commit 9522c81.** `make release` from a clean
 clone of 9522c81 ran through unattended in 2 h 53 min and gave
 `SIGNOFF PASS l2f_bank` (30 checks) and `SIGNOFF PASS l2f_top`
@@ -142,6 +196,7 @@ of release 1.2 has not been run yet. Open items of release 1.2:
 | 1.0 | the block | 9522c81 |
 | 1.1 | `STATUS` bit 5, writeback sent, in the top's metal layers | c35a4a8 |
 | 1.2 | SRAM clock gates in the bank, as a placement change | 6cf1858, not yet released |
+| 1.3 | flush start after owed responses, channel 0 pacing, `scan_en` timed in shift; top laid out again | not yet signed off |
 
 ## Targets and results
 
@@ -244,23 +299,23 @@ installs the Debian packages it uses.
 | `make sram-cg-top`, `make sram-cg-handoff` | the new bank's views, release 1.1's top streamed again with the new bank's GDS, and the hand-off of release 1.2 (`build/handoff_sram_cg`, committed by `make sram-cg-handoff-commit` to `views/release_1_2`) |
 | `make sram-cg-interface` | every arc of the new bank's models against release 1.0's, and its LEF apart from the first line |
 | `make sram-cg-bank-signoff`, `make sram-cg-top-signoff`, `make sram-cg-own`, `make sram-cg-drc-windows` | release 1.2's two configurations, its own checks, and sign-off's `drc` with further seeds until every bank window holding a changed net is judged |
-| `make signoff` | every level from a clean checkout to GDS with its ECO round, the extracted copies and hand-off views that sign-off reads, the sign-off command at each level and the checks above, then releases 1.1 and 1.2 the same way |
-| `make release` | release 1.2 from a clean checkout: release 1.0's bank and top and release 1.1's change are built without being signed off again, then release 1.2 is built, handed off, and its two configurations are signed off as release runs (`signoff run --release`) after runs of their recorded checks, with its own checks and DRC windows; the committed views of release 1.2 are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
+| `make repair-sources` | release 1.3: the patches of `eco/repair` applied after those of releases 1.1 and 1.2 to a copy (`build/eco/repair/src`) |
+| `make repair-top-place`, `make repair-top-route`, `make repair-top` | release 1.3's top from the patched RTL in `build/l2f_top_repair`: to placement on the committed release 1.2 bank views, to routing on release 1.0's in-context bank views, and its ECO round on release 1.2's in-context views |
+| `make repair-handoff`, `make repair-bank-signoff`, `make repair-top-signoff`, `make repair-own` | release 1.3's hand-off (`build/handoff_repair`, committed by `make repair-handoff-commit` to `views/release_1_3`), its two configurations and its own checks (flat timing, clock report, shares, reset, models, scan shift) |
+| `make signoff` | release 1.3 from a clean checkout: release 1.0's bank with its ECO round and release 1.2's clock gates on it, then the new top, the hand-off, both sign-offs and the own checks (`make signoff-repair`) |
+| `make release` | release 1.3 from a clean checkout, as `make signoff` but with both configurations as release runs (`tools/release.sh`); at commit 2ee7124 it is release 1.2's: release 1.0's bank and top and release 1.1's change are built without being signed off again, then release 1.2 is built, handed off, and its two configurations are signed off as release runs (`signoff run --release`) after runs of their recorded checks, with its own checks and DRC windows; the committed views of release 1.2 are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
 
-`make test` runs three lists side by side:
+`make test` runs three lists side by side, all on the release 1.3 sources:
 
 - `signoff lock`, `signoff run --only lock,design,bench,coverage` and
-  `--only mutants` on `l2f_bank`, and the four-state reset check;
+  `--only mutants` on `l2f_bank_repair`, and the four-state reset check on
+  the patched RTL;
 - `signoff run --only lock,design,bench,coverage` and `--only mutants` on
-  `l2f_top`;
+  `l2f_top_repair`;
 - the flow: the bank through global placement, `signoff run --early` on it,
-  the floorplan check on it, and the top's synthesis against views of that
-  bank with `signoff run --early` on the top's netlist; then release 1.1's
-  reset check and `--only lock,design,bench,coverage` on `l2f_top_wb_sent`,
-  and release 1.2's reset check.
-
-The first two lists also run `--only lock,design,bench,coverage` on
-`l2f_bank_sram_cg` and `l2f_top_sram_cg`.
+  the floorplan check on it, and the top's synthesis of the patched RTL
+  against views of that bank with `signoff run --early` on the top's
+  netlist.
 
 It ends with a line `N passed, N failed`. On a clean clone of commit
 f0ee95c it passed 14 of 14 in 17 minutes with an empty HOME, at the lowest
@@ -269,8 +324,9 @@ priority beside a sign-off run of the top (12 of 12 in 11 minutes on
 
 ## Testbench
 
-The self-checking testbench (`tb/l2f_tb.sv`) checks every response, snoop
-answer and writeback of its nine runs against the reference model and a model
+The self-checking testbench (`tb/l2f_tb.sv`, with the patches of releases
+1.1 and 1.3 its twelve runs) checks every response, snoop answer and
+writeback of its runs against the reference model and a model
 of the rest of the memory system, at the top's ports and in the bank's
 sign-off alike. The verification note, `doc/verification.rst`, gives the rules
 that each run holds at the ports, the pick check, the figures at each victim
@@ -281,6 +337,23 @@ under Mutants.
 
 `signoff/pending` is empty. These are open or were not checked:
 
+- Release 1.3: the new top is not yet signed off, and its own
+  checks have not run (status paragraph above).
+- The timing models of both levels are written in `func`, where `scan_en`
+  is held at 0, so they carry no check on `scan_en`. The top's shift
+  sign-off therefore times `scan_en` only to the top's own flops, and only
+  flat timing reaches the banks' scan flops, clock gates and SRAM enables;
+  no shift-mode model is handed off. The bank's 2.0 ns outside its pin and
+  the top's 2.0 ns outside its port leave the top's distribution delay to
+  neither budget.
+- `walk_start` now passes the few gates of the sequencer's start count, so
+  its arrival at the bank pins counts against the 455 ps that the bank
+  budgets outside for it. At the top's placement it arrived at 464 ps with
+  an ideal clock, and the bank's model still showed 192 ps to spare; flat
+  timing judges it.
+- No bench case holds a response in a landing register behind a malformed
+  request, and the writeback order check has no directed case for an
+  `UPDATE` of a line that is already dirty.
 - Release 1.2: the items in its status paragraph above (held nets that the
   layout script's repair touches, 20 bank DRC windows not judged, no release
   run yet).
