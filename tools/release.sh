@@ -60,6 +60,7 @@ top_build() {
 }
 refresh_views() {
   local file built
+  mkdir -p views/release_1_3
   for file in l2f_bank.lef l2f_bank_SS.lib l2f_bank_TT.lib l2f_bank_FF.lib l2f_top.lef l2f_top_SS.lib l2f_top_TT.lib \
       l2f_top_FF.lib l2f_top_SS_early.lib l2f_top_TT_early.lib l2f_top_FF_early.lib MANIFEST; do
     case $file in
