@@ -799,17 +799,19 @@ therefore takes 2,863 shift cycles, 28.6 us at 100 MHz.
 Shift timing comes from the shift SDCs. The clock is 10 ns, and every port
 has 2.0 ns outside the block in both directions, so ``scan_in`` must be valid
 by 2.0 ns after the shift edge, and ``scan_out`` settles at least 2.0 ns
-before the next one. The minimum delay is 0 for hold. Flat timing of the
-released block (``l2f_top_release_1_0_run_2`` after its ECO round) meets
-shift setup by 7.49 ns at SS and shift hold by 5.7 ps at FF.
+before the next one. The minimum delay is 0 for hold. Flat timing of
+release 1.3 (run ``l2f_top_repair_1``, ``make repair-checks``) meets shift
+setup by 4.42 ns at SS, on a path from ``scan_en``, and shift hold by
+5.1 ps at FF.
 
 ``scan_en`` must be 0 in function and 1 in shift. In shift it is timed like
 every other input, with 2.0 ns outside the block: it may change from the
 mean clock arrival at the port registers after a shift edge and must be
-settled 2.0 ns after it. In the bank's shift sign-off timing (``l2f_bank_repair``) it meets setup by
-7.2 ns at SS and hold at FF, its closest hold path being SRAM 0's chip
-enable. The top's shift timing of it, and flat timing of both levels,
-have not been run on release 1.3 yet. The functional SDC holds it at 0, so
+settled 2.0 ns after it. In the bank's shift sign-off timing
+(``l2f_bank_repair``) it meets setup by 7.2 ns at SS and hold at FF, its
+closest hold path being SRAM 0's chip enable. In flat timing of release 1.3
+(run ``l2f_top_repair_1``) the paths from ``scan_en`` meet setup by 4.42 ns
+at SS and hold by 27.0 ps at FF. The functional SDC holds it at 0, so
 a capture pulse at the functional period is timed only once ``scan_en`` has
 been low for a full shift cycle or ``clk`` was stopped while it fell. The
 timing models are written in ``func``, so they carry no check on

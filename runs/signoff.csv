@@ -15,6 +15,22 @@ l2f_bank,setup_slack_ns,0.007817
 l2f_bank,synth_cells,17528
 l2f_bank,timed_endpoints,12720
 l2f_bank,wire_length_um,135639
+l2f_bank_repair,bench_clean_sweep_cycles,526
+l2f_bank_repair,bench_credit_to_request_cycles,2
+l2f_bank_repair,bench_flush_cycles_per_line,2
+l2f_bank_repair,bench_snoop_latency_cycles,8
+l2f_bank_repair,cell_area_um2,2825.18
+l2f_bank_repair,core_area_um2,9976.92
+l2f_bank_repair,die_area_um2,10413.6
+l2f_bank_repair,excepted_endpoints,0
+l2f_bank_repair,exceptions,1
+l2f_bank_repair,hold_slack_ns,0.006189
+l2f_bank_repair,period_ns,0.941
+l2f_bank_repair,power_mw,14.2678
+l2f_bank_repair,setup_slack_ns,0.007677
+l2f_bank_repair,synth_cells,17310
+l2f_bank_repair,timed_endpoints,15844
+l2f_bank_repair,wire_length_um,135984
 l2f_bank_sram_cg,bench_clean_sweep_cycles,526
 l2f_bank_sram_cg,bench_credit_to_request_cycles,2
 l2f_bank_sram_cg,bench_flush_cycles_per_line,2
