@@ -86,22 +86,83 @@ It resized 58 cells (57 of them a Vt swap) to reach +9.8 ps of setup at its
 nets again with no violation left. The finish report reads a worst setup
 slack of +4.2 ps on the flow's single extraction.
 
-Bank sign-off and what was not run
-----------------------------------
+Extraction, hand-off and own checks
+-----------------------------------
 
-``l2f_bank_repair`` on the unchanged bank passed 31 checks, among them
-timing in ``shift`` with ``scan_en`` free (setup +7.24 ns at SS, hold +6.2 ps
-at FF; ``scan_en`` itself meets setup by 7.2 ns at SS and hold at FF, its
-closest hold path being SRAM 0's chip enable), power 14.268 mW, mutants with
-seven survivors, ``faults`` and ``frozen``. It failed ``record`` only,
-because ``runs/signoff.csv`` had no row for the new configuration; a run with
-``--record`` of the recorded checks followed.
+On the same build, in a later session on the same machine: the extraction
+of both levels for the own checks (``make repair-extract``), the hand-off
+(``make repair-handoff``, committed by ``make repair-handoff-commit`` to
+``views/release_1_3``), and ``make repair-checks`` and
+``make repair-check-model``. Each view was written in a session of its own
+corner. The bank's LEF and its Liberty at SS, TT and FF equal
+``views/release_1_2`` byte for byte.
 
-Not run on the new top yet: the extraction and hand-off
-(``make repair-extract``, ``make repair-handoff``), the sign-off of
-``l2f_top_repair``, flat timing of both levels, the clock report, the
-shares, the IR split, the model checks and the scan shift simulation, so
-release 1.3 is not signed off. The top's synthesis, ``signoff --early`` on
-it, its function and coverage (bench 15 of 15, coverage 100%) and its
-mutants (two survivors, both in the bank's RTL) pass in CI on commit
-e5b7f4f (12 of 12 checks).
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat ``func``, setup at SS, hold at FF
+     - +3.9 ps, +5.1 ps (hold at SS +26.3 ps, setup at FF +240.3 ps)
+   * - flat ``shift``, setup at SS, hold at FF
+     - +4.42 ns, +5.1 ps
+   * - worst setup through a bank's pins, ``func`` SS
+     - +12.2 ps (``u_bank4``, snoop queue ``in_ready`` to the writeback buffer)
+   * - clock insertion, skew
+     - 482.0 ps and 82.1 ps at SS, 318.9 ps and 63.7 ps at FF, over 26,437
+       flop and SRAM clock pins
+   * - hold buffers, SLVT
+     - 4.40% and 1.6% of the top; 4.34% and 2.6% of the block
+   * - partition floorplan
+     - passes, channels 9.936 um
+   * - reset check on the patched RTL
+     - no unknown control output in 570 cycles
+   * - hand-off models against flat timing, both levels, SS and FF, late
+       and early
+     - pass
+
+Two readings by a query of the same flat sessions, not part of any
+check: ``walk_start`` into the banks meets setup by 116.9 ps at SS (from
+``u_flush_seq/counted_q`` to ``u_bank3``'s walker) and hold by 109.8 ps at
+FF, so the placement reading of +8.6 ps over the bank's 455 ps budget did
+not bind. The paths from ``scan_en`` in ``shift`` meet setup by 4.42 ns at
+SS and hold by 27.0 ps at FF; the shift setup figure of the block is now a
+``scan_en`` path, where release 1.2's was 7.49 ns on a chain path.
+
+Bank sign-off
+-------------
+
+``l2f_bank_repair`` on the unchanged bank gave ``SIGNOFF PASS`` with
+``--record`` (31 checks, ``antenna``, ``levels`` and ``record`` not
+applicable; the record run writes the figures): setup +7.7 ps at SS, hold
++6.2 ps at FF, timing in ``shift`` with ``scan_en`` free (``scan_en``
+meets setup by 7.2 ns at SS and hold at FF, its closest hold path being
+SRAM 0's chip enable), power 14.268 mW, IR, ``drc``, mutants with seven
+survivors, ``faults`` 3 of 3 and ``frozen``. An earlier full run of the
+same configuration had passed the same checks and failed only ``record``,
+for lack of a row in ``runs/signoff.csv``.
+
+Top sign-off
+------------
+
+``l2f_top_repair`` then gave ``SIGNOFF PASS`` with ``--record`` (31 checks,
+``frozen``, ``antenna`` and ``record`` not applicable; the record run writes
+the figures), on the views of commit 57a420f: setup +4.2 ps at SS, hold
++5.1 ps at FF, power 125.3 mW against the 142 mW goal, 25,483 cells at
+synthesis by sign-off's count, ``levels`` against the bank's report,
+``drc``, ``lvs``, ``gatesim``, ``ir``, mutants with two survivors (both in
+the bank's RTL) and ``faults`` 4 of 4. ``make repair-target-ir`` on the two
+reports: 1.213% at the top and 0.220% in the bank, 1.433% together.
+
+Scan shift
+----------
+
+``make repair-check-scan`` failed first on time: the bank's two shift
+simulations ran past their 150 s time-out on an idle machine. Run by hand
+with a longer time-out, every chain shifted as traced: the bank in 184 s
+(chain 0 at 2,861 flops) and the top in 405 s (banks' chains at 2,863,
+chain 8 at 1,751, against 1,739 in release 1.1, and chain 9 at 1,750,
+none inverted). Release 1.0's took
+58 s and 188 s; the bank netlist here carries release 1.2's SRAM clock
+gates. The time-outs are now 600 s and 1,200 s, and the check was run again
+with them.

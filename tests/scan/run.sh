@@ -5,7 +5,9 @@ cd "$(dirname "$0")/../.."
 level=${1:-}
 work=${SCAN_WORK:-build/checks/scan}/$level
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-time_limit=${SCAN_TIME_LIMIT:-$([ "$level" = top ] && echo 300 || echo 150)}
+# Each shift simulation's time-out: about three times what the clock-gated bank netlist of release 1.2 took
+# on this project's build machine beside a release run (184 s for the bank, 405 s for the top).
+time_limit=${SCAN_TIME_LIMIT:-$([ "$level" = top ] && echo 1200 || echo 600)}
 start=$SECONDS
 
 fail() {

@@ -49,24 +49,41 @@ Release 1.1's metal-only change (`make eco-final`) and release 1.2's top
 streamed again (`make sram-cg-top`) are not part of this build; they stay in
 the make files, and `make release` at commit 2ee7124 builds them.
 
-**Status: not yet signed off.** On a build of commit e5b7f4f (run
-`l2f_top_repair_1`, `runs/l2f_top_repair_1.rst`) the new top was placed,
-clocked, routed with no overflow and no violation left, and taken through
-its ECO round (flow's figures: setup +4.2 ps, hold +5.0 ps). The unchanged
-bank passed 31 checks of `l2f_bank_repair`, among them timing in `shift`
-with `scan_en` free (setup +7.24 ns at SS, hold +6.2 ps at FF) and power
-14.268 mW, and failed only `record`, since its recorded figures were not
-yet in `runs/signoff.csv`. The new top's extraction, hand-off views
-(`views/release_1_3` does not exist yet), its sign-off, flat timing, the
-clock report, the shares, the IR split and the scan shift have not been run,
-so none of release 1.3's figures at the top is measured. CI passed 12 of 12
-on e5b7f4f.
+**Status: signed off on the build of commit e5b7f4f's sources, not yet by
+a release run.** On that build (run `l2f_top_repair_1`, record
+`runs/l2f_top_repair_1.rst`), with the hand-off views of commit 57a420f,
+release 1.3 gave `SIGNOFF PASS l2f_bank_repair` (31 checks) and
+`SIGNOFF PASS l2f_top_repair` (31 checks), both with `--record`. Flat
+timing of both levels in both modes, the clock report, the hold, SLVT and
+floorplan shares, the IR split, the hand-off models against flat timing,
+the reset check on the patched RTL and the scan shift through every chain
+pass. The bank's layout and views are release 1.2's, byte for byte.
+`make release` of release 1.3 was started from a clean clone of f95b5e0;
+it had placed the top, with the same database as this build, and had not
+ended at the time of writing (open items).
 
 The new bench run `ordering` fails on the release 1.2 RTL in all three of
 its scenarios and passes on the repaired RTL (the verification note,
 "Release 1.3"). The other eleven runs and the four bench figures (2.000,
 526, 8, 2) are unchanged, coverage reads 100% of lines and branches, and the
 top's mutants pass with two survivors, both in the bank's RTL.
+
+| target | specification | release 1.2 | release 1.3 | run |
+|---|---|---|---|---|
+| top setup at SS, hold at FF | 941 ps, 30 and 10 ps uncertainty | +6.4 ps, +5.7 ps | +4.2 ps, +5.1 ps | `l2f_top_repair` sign-off |
+| bank setup at SS, hold at FF | same | +7.7 ps, +6.2 ps | +7.7 ps, +6.2 ps (layout unchanged) | `l2f_bank_repair` sign-off |
+| flat `func` setup at SS, hold at FF | same | +6.4 ps, +4.9 ps | +3.9 ps, +5.1 ps | `make repair-checks` |
+| flat `shift` setup at SS, hold at FF | 10 ns, 2.0 ns outside every shift input | +7.49 ns, +5.3 ps (`scan_en` held at 1) | +4.42 ns, +5.1 ps (`scan_en` timed) | same |
+| paths from `scan_en` in `shift`, flat | same | not timed | setup +4.42 ns at SS, hold +27.0 ps at FF | flat sessions of `make repair-checks`, by query |
+| `walk_start` into the banks, flat | 941 ps | | setup +116.9 ps at SS, hold +109.8 ps at FF | same |
+| clock insertion, skew at SS | 595 ps, 100 ps | 490.8 ps, 84.4 ps | 482.0 ps, 82.1 ps over 26,437 pins | `make repair-checks` |
+| hold buffers, SLVT | 10%, 25% | 4.36%, 2.5% of the block | 4.34%, 2.6% | same |
+| static IR drop, bank and top | 1.0%, 2.0% | 0.22%, 1.38% (1.60% together) | 0.22%, 1.21% (1.43% together) | sign-offs, `make repair-target-ir` |
+| block power at the workload, SS | at most 142 mW | 125.2 mW | 125.3 mW | `l2f_top_repair` sign-off |
+| bank power at the workload, SS | at most 16.3 mW | 14.27 mW | 14.27 mW | `l2f_bank_repair` sign-off |
+| top cells at synthesis (sign-off's count) | estimate | 25,635 | 25,483 | `l2f_top_repair` sign-off |
+| bench figures | 2.000, 526, 8, 2 | 2.000, 526, 8, 2 | 2.000, 526, 8, 2, with the run `ordering` | both sign-offs |
+| hand-off views | LEF and Liberty of both levels | `views/release_1_2` | `views/release_1_3`, the bank's equal to release 1.2's | `make repair-handoff-commit` |
 
 ## Release 1.0
 
@@ -196,7 +213,7 @@ of release 1.2 has not been run yet. Open items of release 1.2:
 | 1.0 | the block | 9522c81 |
 | 1.1 | `STATUS` bit 5, writeback sent, in the top's metal layers | c35a4a8 |
 | 1.2 | SRAM clock gates in the bank, as a placement change | 6cf1858, not yet released |
-| 1.3 | flush start after owed responses, channel 0 pacing, `scan_en` timed in shift; top laid out again | not yet signed off |
+| 1.3 | flush start after owed responses, channel 0 pacing, `scan_en` timed in shift; top laid out again | signed off on the build of e5b7f4f (views 57a420f), not yet released |
 
 ## Targets and results
 
@@ -337,8 +354,9 @@ under Mutants.
 
 `signoff/pending` is empty. These are open or were not checked:
 
-- Release 1.3: the new top is not yet signed off, and its own
-  checks have not run (status paragraph above).
+- Release 1.3: `make release` has not yet run through; the run started
+  from f95b5e0 had placed the top (the same database as the signed-off
+  build's) and was building the bank when this was written.
 - The timing models of both levels are written in `func`, where `scan_en`
   is held at 0, so they carry no check on `scan_en`. The top's shift
   sign-off therefore times `scan_en` only to the top's own flops, and only
@@ -349,8 +367,10 @@ under Mutants.
 - `walk_start` now passes the few gates of the sequencer's start count, so
   its arrival at the bank pins counts against the 455 ps that the bank
   budgets outside for it. At the top's placement it arrived at 464 ps with
-  an ideal clock, and the bank's model still showed 192 ps to spare; flat
-  timing judges it.
+  an ideal clock, over that budget. On the routed release 1.3, flat timing
+  meets the path with 116.9 ps of setup slack at SS, since the bank's
+  walker leaves time behind its pin; the bank's own sign-off still assumes
+  the budget.
 - No bench case holds a response in a landing register behind a malformed
   request, and the writeback order check has no directed case for an
   `UPDATE` of a line that is already dirty.
@@ -411,5 +431,8 @@ under Mutants.
   the bank's traded ones are counted from the database but not from a log.
 - Mutants that survive the bench, each with its reason, are listed in the
   verification note, under Mutants.
-- The scan shift simulation takes 58 s for the bank and 188 s for the top
-  in `l2f_top_release_1_0_run_4`, the top's over its 2-minute aim.
+- The scan shift simulation takes 184 s for the bank and 405 s for the top
+  on release 1.3's netlists, whose bank has release 1.2's SRAM clock gates
+  (58 s and 188 s in `l2f_top_release_1_0_run_4`), both over the 2-minute
+  aim. Their time-outs were 150 s and 300 s, which both missed, and are now
+  600 s and 1,200 s.
