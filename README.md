@@ -9,12 +9,11 @@ the L2 data banks through a credit-based writeback port and invalidates every
 line, while the interconnect keeps snooping. The block is built in ASAP7 at
 one clock of 941 ps (1.0625 GHz).
 
-![Routed top level](runs/l2f_top_release_1_0_run_2.png)
+![Routed top level](runs/l2f_top_repair_1.png)
 
-The picture shows the routed top of release 1.0 (run
-`l2f_top_release_1_0_run_2`, after its ECO round): the eight banks as hard
-blocks, south row R0 and north row MX, with the top's logic in the spine
-between them.
+The picture shows the routed top of release 1.3 (run `l2f_top_repair_1`,
+after its ECO round): the eight banks as hard blocks, south row R0 and
+north row MX, with the top's logic in the spine between them.
 
 ## Release 1.3
 
@@ -335,9 +334,8 @@ installs the Debian packages it uses.
   netlist.
 
 It ends with a line `N passed, N failed`. On a clean clone of commit
-f0ee95c it passed 14 of 14 in 17 minutes with an empty HOME, at the lowest
-priority beside a sign-off run of the top (12 of 12 in 11 minutes on
-9522c81, before release 1.1's two checks).
+180e833 it passed 12 of 12 in 42 minutes with an empty HOME, beside a
+release run of the same machine.
 
 ## Testbench
 
