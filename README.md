@@ -57,9 +57,7 @@ timing of both levels in both modes, the clock report, the hold, SLVT and
 floorplan shares, the IR split, the hand-off models against flat timing,
 the reset check on the patched RTL and the scan shift through every chain
 pass. The bank's layout and views are release 1.2's, byte for byte.
-`make release` of release 1.3 was started from a clean clone of f95b5e0;
-it had placed the top, with the same database as this build, and had not
-ended at the time of writing (open items).
+`make release` of release 1.3 has not run through yet (open items).
 
 The new bench run `ordering` fails on the release 1.2 RTL in all three of
 its scenarios and passes on the repaired RTL (the verification note,
@@ -352,9 +350,13 @@ under Mutants.
 
 `signoff/pending` is empty. These are open or were not checked:
 
-- Release 1.3: `make release` has not yet run through; the run started
-  from f95b5e0 had placed the top (the same database as the signed-off
-  build's) and was building the bank when this was written.
+- Release 1.3: `make release` has not yet run through. The run started
+  from a clean clone of f95b5e0 placed the top (the same database as the
+  signed-off build's, byte for byte) and rebuilt release 1.2's bank, whose
+  hand-off LEF and Liberty equal `views/release_1_2` byte for byte and whose
+  final database took a sum other than this build's (see the item on the
+  bank's final database); it did not finish within the session that
+  started it.
 - The timing models of both levels are written in `func`, where `scan_en`
   is held at 0, so they carry no check on `scan_en`. The top's shift
   sign-off therefore times `scan_en` only to the top's own flops, and only
