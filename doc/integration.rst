@@ -558,8 +558,7 @@ line's data into its way by then (see `Writebacks, credits and ordering`_).
 The 10 cycles are derived from the stage counts for a line in set 0, the
 first set that a walk reads (the ``walk_start`` pulse in the cycle of the
 response, the walker's read in S0 a cycle after the bank registers it, the
-queue entry at S3 and five cycles from the queue to the port). The bench's
-two cases, in sets 30 and 20, saw 72 and 52 cycles.
+queue entry at S3 and five cycles from the queue to the port).
 
 .. list-table:: Flush duration
    :header-rows: 1
@@ -578,7 +577,8 @@ two cases, in sets 30 and 20, saw 72 and 52 cycles.
      - from the line above
 
 With credits returned L cycles after the request, for L of 14 and more, the
-flush writes back 8 / (L + 2) lines a cycle at every victim queue depth.
+flush writes back 8 / (L + 2) lines a cycle at every victim queue depth,
+when the dirty lines are spread over the banks.
 Faster returns raise the rate up to one line a cycle, which depth 12 reaches
 at L = 6. At depth 4 a flush with L = 6 takes 1.05 cycles per line.
 

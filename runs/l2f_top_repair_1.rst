@@ -129,6 +129,14 @@ not bind. The paths from ``scan_en`` in ``shift`` meet setup by 4.42 ns at
 SS and hold by 27.0 ps at FF; the shift setup figure of the block is now a
 ``scan_en`` path, where release 1.2's was 7.49 ns on a chain path.
 
+Bench
+-----
+
+In the bench run ``ordering`` on the repaired RTL, the two walk-start cases
+saw the filled line leave on the ``wb_`` port 72 cycles (set 30, bank 5) and
+52 cycles (set 20, bank 3) after its ``FILLED``, against the bound of 10
+cycles that the integration notes derive for set 0.
+
 Bank sign-off
 -------------
 
