@@ -578,3 +578,63 @@ after ``req_hold`` and is refused, no counted response waits for the walk or
 the flush, a bank counts as done only after its walk has run, a reset in the
 middle clears the counts, and the flush throughput and the snoop latency are
 unchanged.
+
+Release 1.4 review
+------------------
+
+The plan for ordering data-carrying snoop answers after the ``UPDATED`` of
+the updates that their bank applied first, and for holding an ``UPDATE``
+while its bank owes a ``FILL``'s response, was read against the
+requirements, the plan, the interface and the integration notes. The failing
+cases were run in a small directed simulation of the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 7 35 16
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - J1
+     - A data-carrying snoop waits for every ``UPDATE`` that its bank takes
+       until the snoop's result returns, whatever the set. A ``READ_SHARED``
+       accepted in cycle 313, followed by ``UPDATE`` packets to four other
+       sets of the same bank in cycles 314 and 316 on both channels, was
+       answered in cycle 329, 16 cycles after acceptance, and a later
+       ``MAKE_INVALID`` to an idle bank waited behind it (15 cycles).
+     - medium
+     - Not changed in this release. The interface states the wait exactly,
+       and its a+7 figure and the requirement's 9 cycles hold while the bank
+       takes no request during the snoop's flight. A compare of each
+       ``UPDATE`` taken in that window with the snoop's set would remove the
+       wait. The README lists it as open.
+     - none in the bench
+   * - J2
+     - The rule that keeps snoops away from a line while its ``FILL`` is in
+       flight was tied to no event at the ports. A ``READ_SHARED`` of the
+       line accepted one to four cycles after the ``FILL`` is answered with
+       data one cycle before the ``FILLED``.
+     - medium
+     - The integration notes now have the L2 control complete its system
+       read only once the ``FILL``'s response is valid at the port, and the
+       interface ties the exception to that cycle.
+     - documents
+   * - J3
+     - A held ``UPDATE`` at the head of channel 0 also holds the
+       configuration packets behind it, which the ``STATUS`` bit 5 rules did
+       not list among the reasons for a later clear.
+     - low
+     - The interface lists it.
+     - documents
+
+Checked and found sound: every wait chain through snoop order, victim
+writebacks and credits, cancel notices, the limit of four owed responses,
+``BAD_REQUEST`` answers, configuration packets and the flush's walk start
+ends, since an ``UPDATE`` always leaves ahead of any ``FILL`` of its bank. An
+``UPDATE`` racing a ``READ_UNIQUE`` of its line at offsets of 0 to 10 cycles
+gave every answer that reflects the ``UPDATE`` 5 to 10 cycles after the
+``UPDATED``. A held ``UPDATE`` gets its bank after at most one more ``FILL``
+response, and the flush rate, the clean sweep and the time from reset to
+ready are unchanged.

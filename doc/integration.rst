@@ -614,12 +614,20 @@ control, the data banks and the interconnect:
   at the port, and the earliest comes 10 cycles after that response (see
   `Flush programming`_). An ``UPDATED`` is therefore handled like a ``FILLED``: the
   L2 control writes the updated line's new data when it has the ``UPDATED``.
+  A snoop answer that carries ``DataTransfer`` and reflects an ``UPDATE``'s
+  write comes no sooner than the cycle after that ``UPDATED``, so the L2
+  control's write must be ordered in the data banks ahead of a snoop's read
+  that starts after the answer, as a refill's write after a ``FILLED`` is.
   Apart from a walk, a line is written back only when a later ``FILL`` to
   its set displaces it, so the L2 control must write the data before it
   sends the next ``FILL`` to the same set.
 - The L2 control reads a line from the system before it sends its ``FILL``.
   The interconnect must not order that read ahead of an earlier snoop of the
-  line, nor snoop the line until the fill is done.
+  line, nor snoop the line until the fill is done. The L2 control therefore
+  completes the read to the interconnect only once the ``FILL``'s response
+  is valid at the port, and a snoop of the line accepted before that cycle is
+  outside these rules. Our answers reflect an ``UPDATE`` only after its
+  ``UPDATED``, but a ``FILL`` has no such order of its own.
 
 One line every two cycles needs each credit back within 14 cycles of its
 request.

@@ -449,10 +449,24 @@ changes nothing. A queued victim carries the state that it had in the tags,
 and WU is set on it when that state was M.
 
 A snoop accepted in cycle a is answered in cycle a+7 when its bank has no
-other snoop, request or walk in hand (a response waiting in the bank's
-response queue does not count). This holds for every type, unknown types
+other snoop, request or walk in hand from the snoop's acceptance until its
+answer. A response waiting in the bank's response queue does not count,
+except that an answer carrying ``DataTransfer`` also needs the bank to owe
+no ``UPDATE`` of the snoop's set, as below. This holds for every type, unknown types
 included, and for a snoop answered from a queued victim. While its bank
 walks, the answer comes in a+7 or, when the snoop meets a walk write, in a+8.
+
+An answer that carries ``DataTransfer`` is valid no sooner than the cycle
+after the response of every ``UPDATE`` of the snoop's line that its bank
+applied to the tags before the snoop's lookup, so that the L2 control has written the
+updated line before the data banks read it for the snoop. The top holds such
+an answer while its bank owes the response of an ``UPDATE`` of the same set
+that it took before the snoop left the snoop port's input queue, or of any
+``UPDATE`` that it took from that cycle until the snoop's lookup result
+reached the top (five cycles later when the bank issues the snoop at once). An answer without
+``DataTransfer`` does not wait for updates. A ``FILL`` needs no such rule,
+because the interconnect does not snoop a line from the L2 control's read of
+it until the ``FILL``'s response is valid at the port.
 
 Writeback port
 --------------
@@ -580,6 +594,7 @@ added in release 1.1. In release 1.0 it reads 0, like every unused bit.
   request ahead of it in channel 0's queue and no tag response for channel 0
   waiting, a configuration packet accepted in cycle A acts in cycle A+1 and
   is answered in cycle A+3. It can wait behind a request for a busy bank,
+  behind an ``UPDATE`` held while its bank owes a ``FILL``'s response,
   behind a malformed request that waits until its channel owes no response,
   or a cycle for a tag response (see "Where requests meet"), so C can also
   be later.
@@ -801,7 +816,9 @@ Bank flow control
 while ready is high is taken, so each input has a two-entry queue that is
 loaded from the pins. The top also counts the responses that each bank owes
 and sends a request only while fewer than four are owed, which is the depth of
-the bank's response queue, so the queue never overflows. The head of the
+the bank's response queue, so the queue never overflows. It sends an
+``UPDATE`` only while the bank owes no ``FILL``'s response, because a
+``FILLED`` may wait for a snoop that waits for that ``UPDATE``'s response. The head of the
 response queue is taken in a cycle in which ``rsp_valid`` and ``rsp_ready``
 are both high. A ``FILLED`` response that displaced a dirty line stays at the
 head until that victim's entry is released, and the responses behind it
@@ -841,6 +858,17 @@ Where requests meet
        first's write slot; order as received
    * - a snoop and a request to one idle bank accepted in one cycle
      - the snoop issues first
+   * - ``UPDATE`` behind a ``FILL`` to one bank
+     - the ``UPDATE`` reaches the bank no sooner than the cycle in which the
+       response of every ``FILL`` that the bank took before it is valid at
+       the port; until then it holds the head of its channel's queue, and a
+       ``FILL`` to the same bank at the head of the other channel waits
+       behind it
+   * - snoop that transfers data against an ``UPDATE`` of its line
+     - if the bank applied the ``UPDATE`` first, the snoop's answer reflects
+       the state written and is valid no sooner than the cycle after the
+       ``UPDATE``'s response; otherwise the answer reflects the state before
+       it, and the ``UPDATE`` then finds the line as the snoop left it
    * - snoop against the walk of its set
      - if the walker's read of the set issued first, the snoop waits for the
        walker's write and sees the set as written; otherwise the snoop sees

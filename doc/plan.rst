@@ -150,13 +150,15 @@ is about 165,600 cells, against the requirement's about 174,000.
    * - ``l2f_req_dist``
      - two request channels, bank decode, one request per bank per cycle with
        round robin between the channels, configuration packets to the
-       sequencer, count of responses owed by each bank
+       sequencer, count of responses owed by each bank, and a ring per bank
+       that marks the owed responses of ``FILL`` and ``UPDATE`` requests
    * - ``l2f_rsp_merge``
      - per channel, responses of eight banks and the sequencer onto one 48-bit
        response, in order for each bank
    * - ``l2f_snoop_dist``
      - snoop port, bank decode and broadcast, table of up to 12 snoops in
-       flight, in-order response queue, merge with the buffer's result
+       flight, in-order response queue, merge with the buffer's result, and
+       for each snoop the owed ``UPDATE`` responses that it may follow
    * - ``l2f_wb_buffer``
      - 16 entries searched by every snoop, oldest-first issue, credit counter,
        list of sent writebacks awaiting their credits
@@ -179,6 +181,28 @@ the channel's bank responses by at most one cycle, and every configuration
 response is valid two cycles after its packet acts. A response counts as
 owed on its channel until it leaves the landing register, so a
 ``BAD_REQUEST`` never passes one that waits there.
+
+The L2 control writes an updated line's data when it has the ``UPDATED``,
+and the data banks read a snoop's data after the snoop's answer. A snoop
+answer that carries data must therefore leave after the ``UPDATED`` of every
+``UPDATE`` that the bank applied before the snoop, and that ``UPDATED`` can
+wait in the bank's response queue behind a ``FILLED``. The top cannot see
+the order in which a bank's pipeline took a request and a snoop, so each
+snoop collects the owed ``UPDATE`` responses that it may follow. These are
+the owed ``UPDATE`` responses of its set when it leaves for its bank, taken
+from the request distribution's ring, which holds each owed response's kind
+and set in the bank's answer order. Every ``UPDATE`` that the bank takes
+until the snoop's result returns is added as well. An answer with
+``DataTransfer`` waits until all of them have left their landing registers.
+A ``FILLED`` waits for snoops in flight, and a snoop may now wait for an
+``UPDATED``. If that ``UPDATED`` sat behind the ``FILLED`` in the same bank,
+the two would wait for each other. The request distribution therefore sends
+an ``UPDATE`` only while its bank owes no ``FILL`` response. A ``FILL`` of
+the other channel to that bank waits behind a held ``UPDATE``, so a run of
+fills cannot hold it for ever. An ``UPDATED`` then waits only for responses
+that wait for nothing, and the cycle cannot form. A snoop is kept away from
+a line while its ``FILL`` is in flight by the interconnect, so a ``FILLED``
+needs no such rule.
 
 ``VQ_DEPTH`` is a parameter of the bank package. The RTL sets it to 12, the
 depth nearest the planned total of cells, and any value from 4 to 12 is

@@ -73,24 +73,72 @@ replaces a bank ``Queued`` answer by a miss exactly when the entry that the
 bank found had already been sent, which is what the window is for, and the
 pipeline model checks that the window does this.
 
+The model also holds ``UPDATE``. The bank has two sets of one way. Lines A
+and B share set 0 and take every FILL and LOOKUP. Line C has set 1, is in E
+there at the start and is only snooped and updated, so that a FILL in set 0
+can displace a dirty line while C is updated and snooped. The lines are a
+scalarset and the line of set 1 is chosen at the start, so A and B stay
+symmetric.
+
+An ``UPDATE`` models a store of the L2 control. It is sent for C while the
+tags hold C in E or M and no request of C is outstanding. The bank applies it
+when it still finds C in E or M: the state becomes M, every other copy of C
+is stale, and the new data stays with the L2 control until ``UPDATED``
+reaches it, which then writes the data into the way. An ``UPDATE`` that a
+snoop overtook in the bank is answered ``MISS`` and changes nothing.
+
+The bank's responses form one queue in request order. A ``FILLED`` waits in
+it for its victim's release and for the snoops that the bank answered before
+the fill, and every response behind it waits too. A snoop answer that carries
+``DataTransfer`` waits until the responses of the ``UPDATE`` packets of its
+line that the bank applied before the snoop have left. The top sends an
+``UPDATE`` to the bank only while the bank owes no ``FILL`` response. The L2
+control sends no FILL to a set while a FILL or ``UPDATE`` to that set has no
+response.
+
+A snoop answer with ``DataTransfer`` that reads its own line from the way
+must find the latest data ("snoop reads current data"). A READ_ONCE is not
+checked, because an ``UPDATE`` that the bank applies after it may or may not
+be in the data it reads, and both are correct.
+
 .. list-table::
    :header-rows: 1
 
    * - item
      - size
    * - lines
-     - 2 (A and B), one set, one way
+     - 3 (A and B in set 0, C in set 1), two sets of one way
    * - victim queue, writeback buffer, credits
      - 1, 1, 2
    * - snoops in flight, requests outstanding
      - 2, 2
    * - snoops, requests per run
-     - 3, 3
+     - 2, 3
 
-The model leaves out the walker and the flush, ECC, UPDATE, configuration
-packets, reset, the second request channel and timing of any kind. One set
-and one way cover every collision on a line. The queue, the buffer and the
-credit counter are kept small, and every case below occurs at these sizes.
+We cut the snoops per run from 3 to 2 when ``UPDATE`` came in. With A and B
+not symmetric and C also filled and looked up, the model did not finish in
+five minutes. With C only updated and snooped it had 3.6 million states and
+took 243 s, and the scalarset halved that.
+
+The model leaves out the walker and the flush, ECC, configuration packets,
+reset, the second request channel and timing of any kind. It updates only
+C, only to M, and never fills or looks up C. The RTL holds a snoop answer for
+any owed ``UPDATE`` of its set, and the model waits only for those of its
+line, which is the same here because set 1 holds only C. The RTL writes the
+state that an ``UPDATE`` gives even when a READ_SHARED has made the line
+shared first, and the model takes such an ``UPDATE`` as not done, so the L2
+control must get the line unique again before its store. One set and one way
+cover every collision on A and B. The queue, the buffer and the credit
+counter are kept small, and every case below occurs at these sizes.
+
+The ``FILLED`` wait is modelled on the snoops that the bank answered before
+the fill. The RTL waits for every snoop in flight when the ``FILLED`` reaches
+the top. ``FILLED_WAITS_FOR_SNOOPS_IN_FLIGHT`` set to true models that wait
+instead. ``make model`` does not run it, and we ran it by hand at 2 threads:
+it passed in 2,564,870 states (194 s), with ``UPDATE_WAITS_FOR_FILL`` false
+it deadlocks in 2,686,945 states through the ``FILLED``'s own wait for the
+snoop, and with ``FILL_WAITS_FOR_SNOOP_RESPONSE`` false it passes in
+2,576,894 states, because the wider wait covers case h.
 
 Pipeline model
 --------------
@@ -166,9 +214,9 @@ same runs took 117 s and 92 s.
      - time
      - result
    * - ``l2f_messages``
-     - 2,397,947
-     - 10,902,297
-     - 93 s
+     - 1,677,059
+     - 6,692,626
+     - 133 s (2 threads)
      - no error
    * - ``l2f_pipeline``
      - 2,457,777
@@ -198,15 +246,15 @@ to three minutes.
    * - a
      - messages, ``PLAN_A_TOP_CANCELS_ONLY`` true
      - one owner of dirty data
-     - 57,383
+     - 121,470
    * - b
      - messages, ``PLAN_B_DEAD_ENTRY_VISIBLE`` true
      - one owner of dirty data
-     - 390,529
+     - 736,643
    * - c
      - messages, ``PLAN_C_MISS_BEFORE_CREDIT`` true
      - memory current without owner
-     - 650,116
+     - 241,347
    * - d
      - pipeline, ``PLAN_D_SENT_BY_INDEX`` true
      - queued victim answered as not queued
@@ -214,7 +262,7 @@ to three minutes.
    * - e
      - messages, ``PLAN_E_EARLY_FILL_RESPONSE`` true
      - victim data kept
-     - 21,120
+     - 22,240
    * - f
      - pipeline, ``PLAN_F_OLD_DONE_FLAGS`` true
      - flush complete only when clean
@@ -226,19 +274,30 @@ to three minutes.
    * - h
      - messages, ``FILL_WAITS_FOR_SNOOP_RESPONSE`` false
      - READ_UNIQUE read stale data
-     - 215,462
+     - 382,377
    * - i
      - messages, ``FILL_WAITS_FOR_EARLIER_SNOOPS`` false
      - READ_SHARED read stale data
-     - 190,324
+     - 190,734
    * - j
      - messages, ``L2_WRITES_DATA_BEFORE_NEXT_FILL`` false
      - memory current without owner
-     - 31,198
+     - 114,451
    * - k
      - pipeline, ``CANCEL_CHECKS_ENTRY`` false
      - victim entries accounted
      - 220,796
+   * - l
+     - messages, ``SNOOP_WAITS_FOR_UPDATED`` false
+     - snoop reads current data
+     - 19,662
+   * - m
+     - messages, ``UPDATE_WAITS_FOR_FILL`` false
+     - everything drains
+     - 1,742,673
+
+The message model's counts come from runs of its ``UPDATE`` version at 2
+threads, the pipeline model's from the single-thread run above.
 
 Rules as modelled
 -----------------
@@ -268,6 +327,11 @@ too.
   the bank answered before the fill (case i). The RTL waits for every snoop
   to the bank that is in flight when the response reaches the top, which
   covers these.
+- A snoop answer that carries ``DataTransfer`` waits for the response of
+  every ``UPDATE`` of its line that the bank applied before the snoop
+  (case l). The RTL waits for those of its set.
+- The top sends an ``UPDATE`` only while its bank owes no ``FILL`` response
+  (case m).
 
 The environment follows ACE and the specification. These rules of the L2
 control must be in the integration notes:
@@ -279,7 +343,9 @@ control must be in the integration notes:
   data, because the data banks order a writeback ahead of later reads of its
   line;
 - the L2 control writes a filled line's data into its way before it sends the
-  next FILL to that set (case j).
+  next FILL to that set (case j);
+- the L2 control writes an updated line's data into its way when it has the
+  ``UPDATED``, and sends no FILL to the set before then.
 
 The ``vic_rel`` port carries one notice a cycle. With a buffer of one entry a
 send and a cancel for the same bank cannot fall in one cycle, and the model
@@ -451,6 +517,44 @@ Case k: a cancel after the entry was freed
   the line before it marks it dead. The snoop's answer reaches the merge in
   cycle 12, within the window, and is answered 8'h00 after A's credit.
 
+Case l: a snoop reads the way before the ``UPDATED``
+  The L2 control writes an updated line's data when it has the ``UPDATED``,
+  and the data banks read a snoop's data when its answer leaves.
+
+  #. C is in E. ``UPDATE`` C to M. The bank applies it and its ``UPDATED``
+     waits.
+  #. Snoop READ_SHARED (or READ_UNIQUE) to C. The bank answers from the tags
+     in M with DataTransfer.
+  #. The snoop's answer leaves before the ``UPDATED``, and the data banks
+     read the data from before the store.
+
+  The requester gets old data and the store is lost. The ``UPDATED`` falls
+  behind when a ``FILLED`` ahead of it waits for its victim's writeback and
+  that waits for a credit. The bench run ``snoop_order`` holds ``wb_credit``
+  low, fills a line that displaces a dirty line, updates a line of another
+  set of the bank and snoops that line.
+
+Case m: an ``UPDATE`` behind a ``FILL`` deadlocks
+  #. FILL A in state M. The response is ``FILLED``.
+  #. Snoop READ_SHARED to C is accepted, then MAKE_INVALID to A.
+  #. FILL B in state S, then ``UPDATE`` C to M. B displaces A, and the
+     ``FILLED`` waits for A's release. A enters the buffer and is counted
+     against the MAKE_INVALID.
+  #. The bank applies the ``UPDATE``, so its ``UPDATED`` waits behind the
+     ``FILLED``. It then answers the READ_SHARED from the tags with
+     DataTransfer and finds A dead for the MAKE_INVALID.
+
+  The READ_SHARED waits for the ``UPDATED``, which waits for the ``FILLED``,
+  which waits for A's cancel. The cancel waits for the MAKE_INVALID's
+  response, which leaves behind the READ_SHARED. With the RTL's wait for
+  snoops in flight the cycle is shorter, because the ``FILLED`` at the top
+  waits for the READ_SHARED itself. With the ``UPDATE`` held until the
+  ``FILLED`` has left, the bank applies it after the fill's response, and no
+  snoop can wait for an ``UPDATED`` behind a ``FILLED``. Case m fails the
+  liveness property "everything drains", so its log has no error trace line,
+  and ``make model`` reads the line that reports the violated property
+  instead.
+
 Running the models
 ------------------
 
@@ -458,7 +562,7 @@ Running the models
 builds each model into ``build/model``, compiles it with ``-O2 -mcx16`` and
 fails on any property failure, on a run longer than five minutes and when a
 constant for a rule no longer makes its property fail. It is not part of CI,
-because the two models and the eleven fault runs take about ten minutes with
+because the two models and the thirteen fault runs take about ten minutes with
 one thread for the fault runs, and less with the default of four. We
 saw it fail on a missing rumur, on a model with rule e put back and on a
 time limit of 20 seconds.

@@ -386,3 +386,100 @@ with the four figures unchanged (2.000, 526, 8, 2), and coverage on the
 repaired RTL reads 100% of 1,358 lines and 465 branches. The order check has
 no directed case for an ``UPDATE`` of a line that is already dirty, which it
 judges at the ``UPDATED``.
+
+Release 1.4
+-----------
+
+Release 1.4 orders a data-carrying snoop answer after the ``UPDATED`` of
+each ``UPDATE`` of its line that the bank applied first, and holds an
+``UPDATE`` while its bank owes a ``FILL``'s response. The RTL and bench
+changes are patches in ``eco/snoop_order``, applied after release 1.3's. The
+sign-off command takes at most twelve runs, so the ``ordering`` run gains a
+fourth scenario, D, and the run counts stay twelve and ten. In D every
+writeback credit is held, line Z (set 60 of bank 5)
+is in E, and set 61 is full with a dirty line in the victim way. A ``FILL``
+in M into set 61 is accepted in cycle t, an ``UPDATE`` of Z to M in t+4 and a
+snoop of Z in t+24, and credits return 40 cycles later. The snoop is a
+``READ_UNIQUE``, then a ``READ_SHARED``, then a ``READ_ONCE`` with Z in S,
+since from E a ``READ_ONCE`` ends the same whether or not it saw the M.
+
+A new check runs in every run. A snoop answer that carries ``DataTransfer``
+and not ``Queued`` fails when it equals the outcome of the state written by
+an ``UPDATE`` of its line that has not yet been answered, and differs from
+the outcome of the model's state. Snoop answers are judged before the
+request responses of the same cycle, so an answer in the ``UPDATED``'s own
+cycle fails too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - RTL
+     - snoop answer
+     - ``FILLED``
+     - ``UPDATE`` answer
+     - ``LOOKUP`` of Z
+   * - ``READ_UNIQUE``, Z in E
+     - release 1.3
+     - t+31, 8'h15 (DT PD WU)
+     - t+71
+     - t+73, ``UPDATED``
+     - ``MISS``
+   * - ``READ_UNIQUE``, Z in E
+     - release 1.4
+     - t+31, 8'h11 (DT WU)
+     - t+71
+     - t+78, ``MISS``
+     - ``MISS``
+   * - ``READ_SHARED``, Z in E
+     - release 1.3
+     - t+31, 8'h19 (DT IS WU)
+     - t+71
+     - t+73, ``UPDATED``
+     - ``HIT`` in O
+   * - ``READ_SHARED``, Z in E
+     - release 1.4
+     - t+31, 8'h19
+     - t+71
+     - t+78, ``UPDATED``
+     - ``HIT`` in M
+   * - ``READ_ONCE``, Z in S
+     - release 1.3
+     - t+31, 8'h19 (DT IS WU)
+     - t+71
+     - t+73, ``UPDATED``
+     - ``HIT`` in M
+   * - ``READ_ONCE``, Z in S
+     - release 1.4
+     - t+31, 8'h09 (DT IS)
+     - t+71
+     - t+78, ``UPDATED``
+     - ``HIT`` in M
+
+Run alone, scenario D takes 3,745 cycles. On the release 1.3 RTL it fails
+at its first case (cycle 602), where
+the ``READ_UNIQUE`` takes Z with ``PassDirty`` from the M that the
+``UPDATE`` wrote, 42 cycles before that ``UPDATED``. The rows of release 1.3
+come from a run with ``+keep_going``. On the release 1.4 RTL the ``UPDATE``
+reaches the bank after the ``FILLED``, so the snoop sees Z as it was and
+answers at a+7. The ``READ_SHARED`` answer byte is the same from E and M, so
+on release 1.3 that case shows only at the follow-up ``LOOKUP`` (``HIT`` in
+O).
+
+One case of the ``races`` run changed with the hold. It fills a line of set
+80 of bank 6 that displaces a dirty line, with no credit, and sends a
+``LOOKUP``, a ``FILL`` and an ``UPDATE`` of the victim line, which expected
+``WB_PENDING`` for all three. With the ``FILL`` on channel 1 and the
+``UPDATE`` behind the ``LOOKUP`` on channel 0, the ``UPDATE`` is now held
+until the blocked ``FILLED`` leaves, and it could hold the ``FILL`` behind
+it. The case now sends the ``UPDATE`` ten cycles after the other two, once
+both have reached the bank, and expects ``MISS`` for it, since it reaches
+the bank only after the blocked ``FILLED``, which follows the victim's
+writeback. The ``LOOKUP`` and the ``FILL`` still expect ``WB_PENDING``.
+
+The model is unchanged. It applies an ``UPDATE`` at its response, so a
+snoop answer without ``DataTransfer`` that reflects an applied but
+unanswered ``UPDATE`` would be flagged, although the interface allows it. No
+run produces one. The check reads only the snoop's own line, and no run
+sends ``UPDATE`` packets of other sets of the snoop's bank during its
+flight, which the design also waits for (design review J1).

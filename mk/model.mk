@@ -16,6 +16,8 @@ MODEL_CASES := \
   l2f_messages:FILL_WAITS_FOR_SNOOP_RESPONSE:false:READ_UNIQUE+read+stale+data \
   l2f_messages:FILL_WAITS_FOR_EARLIER_SNOOPS:false:READ_SHARED+read+stale+data \
   l2f_messages:L2_WRITES_DATA_BEFORE_NEXT_FILL:false:memory+current+without+owner \
+  l2f_messages:SNOOP_WAITS_FOR_UPDATED:false:snoop+reads+current+data \
+  l2f_messages:UPDATE_WAITS_FOR_FILL:false:everything+drains \
   l2f_pipeline:PLAN_D_SENT_BY_INDEX:true:queued+victim+answered+as+not+queued \
   l2f_pipeline:PLAN_F_OLD_DONE_FLAGS:true:flush+complete+only+when+clean \
   l2f_pipeline:WALK_START_REGISTERED:true:flush+complete+only+when+clean \
@@ -62,6 +64,7 @@ model: model-check-tools
 	  cc -O2 -mcx16 -o $(MODEL_BUILD)/$${m}__$$name $(MODEL_BUILD)/$${m}__$$name.c -lpthread || { touch $(MODEL_BUILD)/failed; continue; }; \
 	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$${m}__$$name > $(MODEL_BUILD)/$${m}__$$name.log 2>&1; \
 	  found=$$(grep -A2 'error trace for' $(MODEL_BUILD)/$${m}__$$name.log | tail -1 | sed 's/^[[:space:]]*//'); \
+	  [ -n "$$found" ] || found=$$(grep -o 'liveness property ".*" violated' $(MODEL_BUILD)/$${m}__$$name.log | head -1); \
 	  if echo "$$found" | grep -qF "$$property"; then \
 	    echo "PASS $$m $$name=$$value: fails as expected ($$found)"; \
 	  else \

@@ -1,12 +1,14 @@
-# RELEASE 1.3: FLUSH ORDER, SHARED RESPONSE PORT AND THE TIMED SCAN ENABLE
-# The RTL, bench and model changes are patches in eco/repair, applied to a copy after those of releases 1.1
-# and 1.2. The top is laid out again from that copy, on the bank of release 1.2, whose layout is unchanged.
+# RELEASE 1.4: FLUSH ORDER, SHARED RESPONSE PORT, TIMED SCAN ENABLE AND SNOOP ORDER
+# The RTL, bench and model changes are patches in eco/repair (release 1.3) and eco/snoop_order, applied to a
+# copy after those of releases 1.1 and 1.2. The top is laid out again from that copy, on the bank of release
+# 1.2, whose layout is unchanged.
 # Variables of mk/sram_cg*.mk, which make reads after this file, are written out here where a rule's target
 # or prerequisites need them.
 REPAIR_WORK = build/eco/repair
 REPAIR_SRC = $(REPAIR_WORK)/src
 REPAIR_PATCHES = eco/wb_sent/rtl.patch eco/wb_sent/model.patch eco/wb_sent/bench.patch eco/sram_cg/rtl.patch \
-	eco/repair/rtl.patch eco/repair/model.patch eco/repair/bench.patch
+	eco/repair/rtl.patch eco/repair/model.patch eco/repair/bench.patch eco/snoop_order/rtl.patch \
+	eco/snoop_order/bench.patch
 
 .PHONY: repair-sources
 
@@ -71,7 +73,7 @@ check-reset-x-repair: repair-sources
 	@! grep -m 2 -A 1 '^ERROR: ' $(REPAIR_WORK)/reset_x/sim.log || \
 	  { echo "FAIL reset_x: an assertion failed, log in $(REPAIR_WORK)/reset_x/sim.log"; exit 1; }
 
-# HAND-OFF OF RELEASE 1.3
+# HAND-OFF OF RELEASE 1.4
 # Both levels' views from the new top and the unchanged bank of release 1.2, written as release 1.0's are.
 REPAIR_TOP_FINAL = $(REPAIR_TOP_WORK)/results/asap7/l2f_top/eco
 REPAIR_HANDOFF = build/handoff_repair
@@ -79,7 +81,7 @@ REPAIR_HANDOFF_VARS = HANDOFF_WORK=$(REPAIR_HANDOFF) TOP_WORK=$(REPAIR_TOP_WORK)
 	TOP_VIEWS=$(REPAIR_BANK_VIEWS) TOP_HANDOFF_ODB=$(REPAIR_TOP_FINAL)/6_final.odb \
 	TOP_HANDOFF_BANK_VIEWS=$(REPAIR_BANK_VIEWS) BANK_HANDOFF_ODB=$(REPAIR_BANK_FINAL)/6_final.odb \
 	TOP_BANK_GDS=$(REPAIR_BANK_FINAL)/6_final.gds
-REPAIR_COMMITTED = views/release_1_3
+REPAIR_COMMITTED = views/release_1_4
 
 .PHONY: repair-handoff repair-handoff-commit check-reset-x-repair
 
@@ -205,7 +207,7 @@ ci-repair-top-synth: ci-bank-views repair-sources
 ci-repair-top-early: ci-repair-top-synth
 	signoff run signoff/l2f_top_repair.toml --early $(CI_TOP_SYNTH) --out $(CI_WORK)/top_early
 
-# FULL SIGN-OFF OF RELEASE 1.3
+# FULL SIGN-OFF OF RELEASE 1.4
 # The bank of release 1.0 to its ECO round, the SRAM clock gates of release 1.2 on it and that bank's views,
 # then the new top, the hand-off, both sign-offs and the own checks.
 .PHONY: signoff-repair

@@ -1,7 +1,7 @@
 include = "signoff/l2f_bank.limits.toml"
 design = "designs/l2f_bank_repair.json"
 
-# Release 1.3: the bank of release 1.2, its layout unchanged, in the RTL and bench of release 1.3. The bank's
+# Release 1.4: the bank of release 1.2, its layout unchanged, in the RTL and bench of release 1.4. The bank's
 # RTL is release 1.2's, so equivalence is proved against that release's synthesis, and its layout is still
 # the placement change on the routed bank of release 1.0 that the frozen table and the goals below describe.
 [files]

@@ -7,7 +7,7 @@ bank_views = "build/l2f_bank/views_context_sram_cg"
 bank_gds = "build/l2f_bank/results/asap7/l2f_bank/sram_cg/6_final.gds"
 bank_report = "build/signoff/l2f_bank_repair/report.json"
 
-# Release 1.3: the top laid out again from the patched RTL, around the bank of release 1.2
+# Release 1.4: the top laid out again from the patched RTL, around the bank of release 1.2
 [files]
 synth = "build/l2f_top_repair/results/asap7/l2f_top/base/1_2_yosys.v"
 odb = "build/l2f_top_repair/results/asap7/l2f_top/eco/6_final.odb"
@@ -187,31 +187,31 @@ needs = [
   "build/targets/repair/extracted/l2f_bank/parasitics/SS.spef", "build/targets/repair/extracted/l2f_bank/parasitics/FF.spef",
 ]
 
-# Hand-off views of release 1.3: the committed copies equal what make repair-handoff just built.
+# Hand-off views of release 1.4: the committed copies equal what make repair-handoff just built.
 [[rebuilt]]
-committed = "views/release_1_3/l2f_top.lef"
+committed = "views/release_1_4/l2f_top.lef"
 built = "build/handoff_repair/l2f_top/l2f_top.lef"
 
 [[rebuilt]]
-committed = "views/release_1_3/l2f_top_SS.lib"
+committed = "views/release_1_4/l2f_top_SS.lib"
 built = "build/handoff_repair/l2f_top/l2f_top_SS.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/l2f_top_TT.lib"
+committed = "views/release_1_4/l2f_top_TT.lib"
 built = "build/handoff_repair/l2f_top/l2f_top_TT.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/l2f_top_FF.lib"
+committed = "views/release_1_4/l2f_top_FF.lib"
 built = "build/handoff_repair/l2f_top/l2f_top_FF.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/l2f_top_SS_early.lib"
+committed = "views/release_1_4/l2f_top_SS_early.lib"
 built = "build/handoff_repair/l2f_top/l2f_top_SS_early.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/l2f_top_TT_early.lib"
+committed = "views/release_1_4/l2f_top_TT_early.lib"
 built = "build/handoff_repair/l2f_top/l2f_top_TT_early.lib"
 
 [[rebuilt]]
-committed = "views/release_1_3/l2f_top_FF_early.lib"
+committed = "views/release_1_4/l2f_top_FF_early.lib"
 built = "build/handoff_repair/l2f_top/l2f_top_FF_early.lib"

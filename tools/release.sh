@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# The release run (make release) of release 1.3. It builds from the committed sources what release 1.3
+# The release run (make release) of release 1.4. It builds from the committed sources what release 1.4
 # starts from, without signing it off again: the bank of release 1.0 to its ECO round and the SRAM clock
-# gates of release 1.2 on it, with that bank's views. Then release 1.3: the top laid out again from the
+# gates of release 1.2 on it, with that bank's views. Then release 1.4: the top laid out again from the
 # patched RTL around that bank, the hand-off of both levels, and each configuration's sign-off as a release
 # run (signoff run --release) after a run of its recorded checks (--record), then the project's own checks.
 #
-# The committed views of release 1.3 (LEF and Liberty of both levels, the top's early copies, and the
+# The committed views of release 1.4 (LEF and Liberty of both levels, the top's early copies, and the
 # manifest) are replaced by the build's, each file that differed being named in
 # build/release/views_changed.txt, before the sign-off runs compare them in their rebuilt check.
 #
@@ -52,15 +52,15 @@ bank_pid=$!
 step top_place m repair-top-place
 place_rc=$?
 wait "$bank_pid" || { echo "release: the bank of release 1.2 did not build"; exit 1; }
-[ "$place_rc" = 0 ] || { echo "release: the top of release 1.3 did not place"; exit 1; }
+[ "$place_rc" = 0 ] || { echo "release: the top of release 1.4 did not place"; exit 1; }
 
-# RELEASE 1.3
+# RELEASE 1.4
 top_build() {
   m repair-top && m repair-extract && m repair-handoff
 }
 refresh_views() {
   local file built
-  mkdir -p views/release_1_3
+  mkdir -p views/release_1_4
   for file in l2f_bank.lef l2f_bank_SS.lib l2f_bank_TT.lib l2f_bank_FF.lib l2f_top.lef l2f_top_SS.lib l2f_top_TT.lib \
       l2f_top_FF.lib l2f_top_SS_early.lib l2f_top_TT_early.lib l2f_top_FF_early.lib MANIFEST; do
     case $file in
@@ -71,14 +71,14 @@ refresh_views() {
     if [ ! -f "$built" ]; then
       echo "FAIL views: $built was not built"; return 1
     fi
-    if ! cmp -s "$built" "views/release_1_3/$file"; then
-      echo "views/release_1_3/$file differs from the release build: replaced" | tee -a "$OUT/views_changed.txt"
-      cp "$built" "views/release_1_3/$file"
+    if ! cmp -s "$built" "views/release_1_4/$file"; then
+      echo "views/release_1_4/$file differs from the release build: replaced" | tee -a "$OUT/views_changed.txt"
+      cp "$built" "views/release_1_4/$file"
     fi
   done
 }
 
-step top_build top_build || { echo "release: the top of release 1.3 did not build"; exit 1; }
+step top_build top_build || { echo "release: the top of release 1.4 did not build"; exit 1; }
 step views refresh_views || exit 1
 
 # The bank's sign-off first: the top's levels check reads its report.

@@ -1,11 +1,14 @@
 -- SIZE
+-- Lines A and B share set 0. Line C has set 1 and starts there in E. One way
+-- per set.
 const
-  LINES : 2;
+  SETS : 2;
+  LINES : 3;
   VQ_DEPTH : 1;
   WB_ENTRIES : 1;
   CREDITS : 2;
   SNOOP_SLOTS : 2;
-  SNOOP_BUDGET : 3;
+  SNOOP_BUDGET : 2;
   REQUEST_BUDGET : 3;
   REQUESTS : 2;
 
@@ -29,12 +32,34 @@ const
 -- way has its data read when its response leaves. Set to false for no wait.
   FILL_WAITS_FOR_EARLIER_SNOOPS : true;
 
+-- FILLED AT THE TOP
+-- The RTL holds a FILLED at the top until the responses of the snoops in
+-- flight when it arrived there have left, which covers the two waits above.
+-- Set to true to model that wait instead of the snoops answered before the
+-- fill. The cases of the two waits above need it false.
+  FILLED_WAITS_FOR_SNOOPS_IN_FLIGHT : false;
+
 -- ENVIRONMENT
 -- The L2 control writes a filled line's data into its way before it sends
 -- the next FILL to that set. Set to false to let a FILL follow at once.
   L2_WRITES_DATA_BEFORE_NEXT_FILL : true;
 
+-- SNOOP DATA AFTER UPDATED
+-- A snoop answer that carries DataTransfer leaves only after the response of
+-- every UPDATE of its line that the bank applied before the snoop, because
+-- the L2 control writes the updated line's data when it has the UPDATED.
+-- Set to false for no wait.
+  SNOOP_WAITS_FOR_UPDATED : true;
+
+-- UPDATE AFTER FILL RESPONSES
+-- The top sends an UPDATE to the bank only while the bank owes no FILL
+-- response. A FILLED can wait for a snoop, directly or through its victim,
+-- and that snoop may wait for the UPDATED queued behind it. Set to false to
+-- send it at once.
+  UPDATE_WAITS_FOR_FILL : true;
+
 type
+  Set : 0..SETS - 1;
   Line : scalarset(LINES);
   VictimIndex : scalarset(VQ_DEPTH);
   BufferIndex : scalarset(WB_ENTRIES);
@@ -52,8 +77,8 @@ type
   OtherState : enum { OTHER_I, OTHER_SC, OTHER_SD, OTHER_UC, OTHER_UD };
   VictimStatus : enum { FREE, QUEUED, BUFFERED, DEAD };
   HitKind : enum { MISS, TAG_HIT, QUEUE_HIT };
-  RequestKind : enum { LOOKUP, FILL };
-  Status : enum { MISS_STATUS, HIT, FILLED, PRESENT, WB_PENDING };
+  RequestKind : enum { LOOKUP, FILL, UPDATE };
+  Status : enum { MISS_STATUS, HIT, FILLED, PRESENT, UPDATED, WB_PENDING };
 
   Response : record
     data_transfer : boolean;
@@ -72,6 +97,7 @@ type
     hit : HitKind;            -- bank result, undefined until the bank has it
     state : LineState;
     stale : boolean;          -- model only: the queue entry hit had been sent
+    responses_ahead : RequestCount;  -- owed responses up to the last UPDATE of its line
   end;
 
   Request : record
@@ -80,15 +106,16 @@ type
     state : LineState;
     held : boolean;           -- FILLED waiting for its victim's release
     held_by_snoop : boolean;  -- FILLED waiting for the response of a snoop
-    snoops_ahead : SnoopCount;  -- answered snoops whose responses must leave first
+    snoops_ahead : SnoopCount;  -- snoops whose responses must leave first
+    landed : boolean;         -- the FILLED has reached the top
     entry : VictimIndex;
     status : Status;
-    data : boolean;           -- the line read by a fill, until it is in the way
+    data : boolean;           -- the line read by a fill or stored by an update, until it is in the way
   end;
 
 var
   -- BANK
-  tag : record
+  tag : array[Set] of record
     state : LineState;
     line : Line;
   end;
@@ -100,7 +127,7 @@ var
   end;
 
   -- DATA BANKS
-  way : record
+  way : array[Set] of record
     line : Line;
     current : boolean;
   end;
@@ -139,6 +166,7 @@ var
     current : boolean;
   end;
   memory : array[Line] of boolean;
+  line_c : Line;              -- the line of set 1, fixed at the start
 
   snoop_budget : 0..SNOOP_BUDGET;
   request_budget : 0..REQUEST_BUDGET;
@@ -217,6 +245,12 @@ begin
 end;
 
 -- HELPERS
+function set_of(x : Line) : Set;
+begin
+  if x = line_c then return 1; end;
+  return 0;
+end;
+
 function live(status : VictimStatus) : boolean;
 begin
   return status = QUEUED | status = BUFFERED;
@@ -263,33 +297,61 @@ begin
   return p < bank_requests & request[p].kind = FILL & request[p].status = FILLED;
 end;
 
+function updating(p : RequestPosition) : boolean;
+begin
+  return p < bank_requests & request[p].kind = UPDATE & request[p].status = UPDATED;
+end;
+
+-- a response whose data the L2 control has not yet written into the way
+function pending(p : RequestPosition) : boolean;
+begin
+  return filling(p) | updating(p);
+end;
+
 function fill_outstanding(x : Line) : boolean;
 begin
   return exists p : RequestPosition do filling(p) & request[p].line = x end;
 end;
 
+function update_outstanding(x : Line) : boolean;
+begin
+  return exists p : RequestPosition do updating(p) & request[p].line = x end;
+end;
+
+function fill_owed() : boolean;
+begin
+  return exists p : RequestPosition do p < bank_requests & request[p].kind = FILL end;
+end;
+
+function way_holds(x : Line) : boolean;
+begin
+  if isundefined(way[set_of(x)].line) then return false; end;
+  return way[set_of(x)].line = x;
+end;
+
 function l2_copy(x : Line) : boolean;
 begin
   for p : RequestPosition do
-    if filling(p) & request[p].line = x then return request[p].data; end;
+    if pending(p) & request[p].line = x then return request[p].data; end;
   end;
-  if !isundefined(way.line) then
-    if way.line = x then return way.current; end;
-  end;
+  if way_holds(x) then return way[set_of(x)].current; end;
   return false;
 end;
 
 function victim_data(x : Line) : boolean;
 begin
-  if !isundefined(way.line) then
-    if way.line = x then return way.current; end;
-  end;
+  if way_holds(x) then return way[set_of(x)].current; end;
   return false;
 end;
 
 function tag_holds(x : Line) : boolean;
 begin
-  return tag.state != I & tag.line = x;
+  return tag[set_of(x)].state != I & tag[set_of(x)].line = x;
+end;
+
+function tag_unique(x : Line) : boolean;
+begin
+  return tag_holds(x) & (tag[set_of(x)].state = E | tag[set_of(x)].state = M);
 end;
 
 function live_victims(x : Line) : 0..VQ_DEPTH;
@@ -334,11 +396,9 @@ procedure write_line(x : Line);
 begin
   memory[x] := false;
   if other_valid(x) then other[x].current := false; end;
-  if !isundefined(way.line) then
-    if way.line = x then way.current := false; end;
-  end;
+  if way_holds(x) then way[set_of(x)].current := false; end;
   for p : RequestPosition do
-    if filling(p) & request[p].line = x then request[p].data := false; end;
+    if pending(p) & request[p].line = x then request[p].data := false; end;
   end;
   for p : FlightPosition do
     if p < in_flight() then
@@ -451,17 +511,23 @@ begin
   end;
 end;
 
+ruleset c : Line do
 startstate
 begin
-  tag.state := I;
-  undefine tag.line;
+  line_c := c;
+  tag[0].state := I;
+  undefine tag[0].line;
+  tag[1].state := E;
+  tag[1].line := c;
   for v : VictimIndex do
     victim[v].status := FREE;
     undefine victim[v].line;
     undefine victim[v].state;
     victim[v].sent := false;
   end;
-  undefine way;
+  undefine way[0];
+  way[1].line := c;
+  way[1].current := true;
   for b : BufferIndex do
     buffer[b].valid := false;
     undefine buffer[b].line;
@@ -488,6 +554,7 @@ begin
   snoop_budget := SNOOP_BUDGET;
   request_budget := REQUEST_BUDGET;
 end;
+end;
 
 -- SNOOP ACCEPTED BY THE TOP
 -- The interconnect does not snoop a line that the L2 is filling until the
@@ -506,6 +573,7 @@ ruleset kind : SnoopType; x : Line do
     undefine s.hit;
     undefine s.state;
     undefine s.stale;
+    undefine s.responses_ahead;
 
     for b : BufferIndex do
       if buffer[b].valid & buffer[b].line = x & (!buffer[b].cancel | PLAN_B_DEAD_ENTRY_VISIBLE) then
@@ -534,11 +602,17 @@ begin
   alias s : snoop[bank_snoops] do
     x := s.line;
     kind := s.kind;
+    s.responses_ahead := 0;
+    for p : RequestPosition do
+      if updating(p) & request[p].line = x then s.responses_ahead := p + 1; end;
+    end;
     if tag_holds(x) then
-      s.hit := TAG_HIT;
-      s.state := tag.state;
-      tag.state := tag_next(kind, tag.state);
-      if tag.state = I then undefine tag.line; end;
+      alias t : tag[set_of(x)] do
+        s.hit := TAG_HIT;
+        s.state := t.state;
+        t.state := tag_next(kind, t.state);
+        if t.state = I then undefine t.line; end;
+      end;
     else
       s.hit := MISS;
       hits := 0;
@@ -564,29 +638,39 @@ begin
 end;
 
 -- OLDEST SNOOP ANSWERED
+-- The bank's result gives the answer, and a buffer entry counted against
+-- the snoop is only held by it. A victim counted on entry after an older
+-- snoop took the line is dead, and the bank no longer sees it.
+function answer(s : Snoop) : Response;
+begin
+  if s.hit = TAG_HIT then
+    return tag_response(s.kind, s.state);
+  elsif s.hit = QUEUE_HIT & !s.stale then
+    return queue_response(s.kind, s.state);
+  end;
+  return no_response();
+end;
+
+function waits_for_update(s : Snoop) : boolean;
+var r : Response;
+begin
+  r := answer(s);
+  return SNOOP_WAITS_FOR_UPDATED & r.data_transfer & s.responses_ahead > 0;
+end;
+
 rule "snoop response"
   snoops > 0 & bank_snoops > 0 &
-  (PLAN_C_MISS_BEFORE_CREDIT | !writeback_in_flight(snoop[0].line))
+  (PLAN_C_MISS_BEFORE_CREDIT | !writeback_in_flight(snoop[0].line)) &
+  !waits_for_update(snoop[0])
 ==>
 var s : Snoop;
 var r : Response;
 begin
   s := snoop[0];
-
-  -- The bank's result gives the answer, and a buffer entry counted against
-  -- the snoop is only held by it. A victim counted on entry after an older
-  -- snoop took the line is dead, and the bank no longer sees it.
   if s.found then
     assert s.hit != TAG_HIT | !takes_line(s.kind) "buffer entry held by a snoop that took the line from the tags";
   end;
-
-  if s.hit = TAG_HIT then
-    r := tag_response(s.kind, s.state);
-  elsif s.hit = QUEUE_HIT & !s.stale then
-    r := queue_response(s.kind, s.state);
-  else
-    r := no_response();
-  end;
+  r := answer(s);
 
   if s.found then
     alias b : buffer[s.entry] do
@@ -621,6 +705,11 @@ begin
   end;
 
   -- The data banks read the data of a DataTransfer when the response leaves.
+  -- A READ_ONCE leaves the line unique in the L2, and an UPDATE that the
+  -- bank applies after it may or may not be in the data it reads.
+  if r.data_transfer & s.kind != READ_ONCE & way_holds(s.line) then
+    assert way[set_of(s.line)].current "snoop reads current data";
+  end;
   drop_snoop();
   deliver(s, r, victim_data(s.line));
 end;
@@ -720,24 +809,47 @@ begin
     r.held := false;
     r.held_by_snoop := false;
     r.snoops_ahead := 0;
+    r.landed := !FILLED_WAITS_FOR_SNOOPS_IN_FLIGHT;
   end;
   requests := requests + 1;
   request_budget := request_budget - 1;
 end;
 
+-- The L2 control sends no FILL to a set while a FILL or UPDATE to that set
+-- has no response.
+function set_busy(x : Line) : boolean;
+begin
+  return exists p : RequestPosition do
+    p < requests & request[p].kind != LOOKUP & set_of(request[p].line) = set_of(x)
+  end;
+end;
+
 ruleset x : Line; state : LineState do
   rule "fill request"
     requests < REQUESTS & request_budget > 0 & (state = S | state = E | state = M) &
-    !(L2_WRITES_DATA_BEFORE_NEXT_FILL & exists p : RequestPosition do p < requests & request[p].kind = FILL end)
+    set_of(x) = 0 &
+    !(L2_WRITES_DATA_BEFORE_NEXT_FILL & set_busy(x))
   ==>
   begin
     send_request(FILL, x, state);
   end;
 end;
 
+-- A store into a line that the L2 holds unique. Its data is written into the
+-- way when the UPDATED arrives.
+ruleset x : Line do
+  rule "update request"
+    requests < REQUESTS & request_budget > 0 & tag_unique(x) & set_of(x) = 1 &
+    !(exists p : RequestPosition do p < requests & request[p].line = x end)
+  ==>
+  begin
+    send_request(UPDATE, x, M);
+  end;
+end;
+
 ruleset x : Line do
   rule "lookup request"
-    requests < REQUESTS & request_budget > 0
+    requests < REQUESTS & request_budget > 0 & set_of(x) = 0
   ==>
   begin
     send_request(LOOKUP, x, I);
@@ -820,14 +932,16 @@ ruleset v : VictimIndex do
         undefine other[x].current;
       end;
 
-      displaced := tag.state != I & dirty(tag.state);
-      if displaced then
-        victim[v].status := QUEUED;
-        victim[v].line := tag.line;
-        victim[v].state := tag.state;
+      alias t : tag[set_of(x)] do
+        displaced := t.state != I & dirty(t.state);
+        if displaced then
+          victim[v].status := QUEUED;
+          victim[v].line := t.line;
+          victim[v].state := t.state;
+        end;
+        t.line := x;
+        t.state := r.state;
       end;
-      tag.line := x;
-      tag.state := r.state;
 
       r.status := FILLED;
       r.data := data;
@@ -841,15 +955,62 @@ ruleset v : VictimIndex do
   end;
 end;
 
--- L2 CONTROL TAKES THE OLDEST RESPONSE
--- After FILLED it writes the new line's data into the way.
-rule "request response"
-  bank_requests > 0 & !request[0].held & request[0].snoops_ahead = 0
+-- BANK APPLIES AN UPDATE
+-- An UPDATE that finds its line no longer unique, because a snoop reached
+-- the bank first, is taken as not done.
+rule "bank update"
+  bank_requests < requests & request[bank_requests].kind = UPDATE &
+  !(UPDATE_WAITS_FOR_FILL & fill_owed())
+==>
+var x : Line;
+begin
+  alias r : request[bank_requests] do
+    x := r.line;
+    if tag_unique(x) then
+      tag[set_of(x)].state := M;
+      write_line(x);
+      r.status := UPDATED;
+      r.data := true;
+    elsif victim_seen(x) then
+      r.status := WB_PENDING;
+    else
+      r.status := MISS_STATUS;
+    end;
+  end;
+  bank_requests := bank_requests + 1;
+end;
+
+-- RESPONSE REACHES THE TOP
+rule "response reaches top"
+  bank_requests > 0 & !request[0].landed & !request[0].held
 ==>
 begin
-  if request[0].kind = FILL & request[0].status = FILLED then
-    way.line := request[0].line;
-    way.current := request[0].data;
+  request[0].landed := true;
+  if filling(0) & FILL_WAITS_FOR_EARLIER_SNOOPS then request[0].snoops_ahead := snoops; end;
+end;
+
+-- L2 CONTROL TAKES THE OLDEST RESPONSE
+-- After FILLED or UPDATED it writes the line's data into the way.
+rule "request response"
+  bank_requests > 0 & !request[0].held & request[0].landed & request[0].snoops_ahead = 0
+==>
+var x : Line;
+begin
+  x := request[0].line;
+  if filling(0) then
+    way[set_of(x)].line := x;
+    way[set_of(x)].current := request[0].data;
+  end;
+  if updating(0) then
+    assert way_holds(x) "updated line still in its way";
+    way[set_of(x)].current := request[0].data;
+  end;
+  for p : SnoopPosition do
+    if p < bank_snoops then
+      if snoop[p].responses_ahead > 0 then
+        snoop[p].responses_ahead := snoop[p].responses_ahead - 1;
+      end;
+    end;
   end;
   for p : RequestPosition do
     if p + 1 < requests then
@@ -862,14 +1023,16 @@ begin
 end;
 
 -- STORES AND EVICTIONS
-rule "L2 store"
-  tag.state = M & !fill_outstanding(tag.line)
-==>
-begin
-  assert !isundefined(way.line) "modified line with no data";
-  assert way.line = tag.line "modified line whose way holds another line";
-  write_line(tag.line);
-  way.current := true;
+ruleset t : Set do
+  rule "L2 store"
+    tag[t].state = M & !fill_outstanding(tag[t].line) & !update_outstanding(tag[t].line)
+  ==>
+  begin
+    assert !isundefined(way[t].line) "modified line with no data";
+    assert way[t].line = tag[t].line "modified line whose way holds another line";
+    write_line(tag[t].line);
+    way[t].current := true;
+  end;
 end;
 
 ruleset x : Line do
@@ -916,7 +1079,7 @@ function owners(x : Line) : 0..5;
 var n : 0..5;
 begin
   n := live_victims(x) + carried(x);
-  if tag_holds(x) & dirty(tag.state) then n := n + 1; end;
+  if tag_holds(x) & dirty(tag[set_of(x)].state) then n := n + 1; end;
   if other_dirty(x) then n := n + 1; end;
   return n;
 end;
@@ -929,7 +1092,7 @@ invariant "unique copy held alone"
      other_unique(x) -> (!tag_holds(x) & live_victims(x) = 0)
    end)
   &
-  ((tag.state = E | tag.state = M) -> !other_valid(tag.line));
+  (forall t : Set do (tag[t].state = E | tag[t].state = M) -> !other_valid(tag[t].line) end);
 
 -- DATA
 -- The combined memory state: every copy that can still be read holds the

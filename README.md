@@ -15,6 +15,37 @@ The picture shows the routed top of release 1.3 (run `l2f_top_repair_1`,
 after its ECO round): the eight banks as hard blocks, south row R0 and
 north row MX, with the top's logic in the spine between them.
 
+## Release 1.4
+
+Release 1.4 orders snoop answers after the updates that they reflect. The
+L2 control writes an updated line's data when it has the `UPDATED`, and an
+`UPDATED` can wait in its bank behind a `FILLED` that waits for a credit:
+
+- A snoop answer that carries `DataTransfer` is valid no sooner than the
+  cycle after the response of every `UPDATE` of its line that the bank
+  applied before the snoop's lookup. The top holds such an answer while the
+  bank owes the response of an `UPDATE` of the snoop's set that it took
+  before the snoop left for it, or of any `UPDATE` that it took until the
+  snoop's result came back.
+- An `UPDATE` reaches its bank only once the bank has answered every `FILL`
+  that it took before it, because that `FILLED` can wait for a snoop that
+  waits for the `UPDATED`. A `FILL` of the other channel to that bank waits
+  behind a held `UPDATE`.
+
+A snoop with no `UPDATE` of its bank in hand is answered as before, and the
+flush figures do not change. The interface specification, the plan, the
+integration notes and the message model (two new fault cases) state the
+rules. The RTL and bench changes are patches in `eco/snoop_order`, applied
+after those of release 1.3 to the same copy (`make repair-sources`), and the
+top is laid out again from it in `build/l2f_top_repair` with the same make
+targets and configurations as release 1.3, around the unchanged bank of
+release 1.2. Release 1.3's own top is not part of this build; `make
+repair-top` at commit e431b91 builds it.
+
+**Status: in layout (run `l2f_top_repair_2`), not yet signed off.** The
+new check of the bench fails on the release 1.3 RTL and passes on release
+1.4's (the verification note, "Release 1.4").
+
 ## Release 1.3
 
 Release 1.3 repairs two faults at the ports and times the scan enable in
@@ -48,8 +79,8 @@ Release 1.1's metal-only change (`make eco-final`) and release 1.2's top
 streamed again (`make sram-cg-top`) are not part of this build; they stay in
 the make files, and `make release` at commit 2ee7124 builds them.
 
-**Status: signed off on the build of commit e5b7f4f's sources, not yet by
-a release run.** On that build (run `l2f_top_repair_1`, record
+**Status: signed off on the build of commit e5b7f4f's sources, and
+replaced by release 1.4 before any release run.** On that build (run `l2f_top_repair_1`, record
 `runs/l2f_top_repair_1.rst`), with the hand-off views of commit 57a420f,
 release 1.3 gave `SIGNOFF PASS l2f_bank_repair` (31 checks) and
 `SIGNOFF PASS l2f_top_repair` (31 checks), both with `--record`. Flat
@@ -57,7 +88,7 @@ timing of both levels in both modes, the clock report, the hold, SLVT and
 floorplan shares, the IR split, the hand-off models against flat timing,
 the reset check on the patched RTL and the scan shift through every chain
 pass. The bank's layout and views are release 1.2's, byte for byte.
-`make release` of release 1.3 has not run through yet (open items).
+Its views stay in `views/release_1_3`.
 
 The new bench run `ordering` fails on the release 1.2 RTL in all three of
 its scenarios and passes on the repaired RTL (the verification note,
@@ -313,13 +344,13 @@ installs the Debian packages it uses.
 | `make sram-cg-top`, `make sram-cg-handoff` | the new bank's views, release 1.1's top streamed again with the new bank's GDS, and the hand-off of release 1.2 (`build/handoff_sram_cg`, committed by `make sram-cg-handoff-commit` to `views/release_1_2`) |
 | `make sram-cg-interface` | every arc of the new bank's models against release 1.0's, and its LEF apart from the first line |
 | `make sram-cg-bank-signoff`, `make sram-cg-top-signoff`, `make sram-cg-own`, `make sram-cg-drc-windows` | release 1.2's two configurations, its own checks, and sign-off's `drc` with further seeds until every bank window holding a changed net is judged |
-| `make repair-sources` | release 1.3: the patches of `eco/repair` applied after those of releases 1.1 and 1.2 to a copy (`build/eco/repair/src`) |
-| `make repair-top-place`, `make repair-top-route`, `make repair-top` | release 1.3's top from the patched RTL in `build/l2f_top_repair`: to placement on the committed release 1.2 bank views, to routing on release 1.0's in-context bank views, and its ECO round on release 1.2's in-context views |
-| `make repair-handoff`, `make repair-bank-signoff`, `make repair-top-signoff`, `make repair-own` | release 1.3's hand-off (`build/handoff_repair`, committed by `make repair-handoff-commit` to `views/release_1_3`), its two configurations and its own checks (flat timing, clock report, shares, reset, models, scan shift) |
-| `make signoff` | release 1.3 from a clean checkout: release 1.0's bank with its ECO round and release 1.2's clock gates on it, then the new top, the hand-off, both sign-offs and the own checks (`make signoff-repair`) |
-| `make release` | release 1.3 from a clean checkout, as `make signoff` but with both configurations as release runs (`tools/release.sh`); at commit 2ee7124 it is release 1.2's: release 1.0's bank and top and release 1.1's change are built without being signed off again, then release 1.2 is built, handed off, and its two configurations are signed off as release runs (`signoff run --release`) after runs of their recorded checks, with its own checks and DRC windows; the committed views of release 1.2 are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
+| `make repair-sources` | release 1.4: the patches of `eco/repair` (release 1.3) and `eco/snoop_order` applied after those of releases 1.1 and 1.2 to a copy (`build/eco/repair/src`) |
+| `make repair-top-place`, `make repair-top-route`, `make repair-top` | release 1.4's top from the patched RTL in `build/l2f_top_repair`: to placement on the committed release 1.2 bank views, to routing on release 1.0's in-context bank views, and its ECO round on release 1.2's in-context views |
+| `make repair-handoff`, `make repair-bank-signoff`, `make repair-top-signoff`, `make repair-own` | release 1.4's hand-off (`build/handoff_repair`, committed by `make repair-handoff-commit` to `views/release_1_4`), its two configurations and its own checks (flat timing, clock report, shares, reset, models, scan shift) |
+| `make signoff` | release 1.4 from a clean checkout: release 1.0's bank with its ECO round and release 1.2's clock gates on it, then the new top, the hand-off, both sign-offs and the own checks (`make signoff-repair`) |
+| `make release` | release 1.4 from a clean checkout, as `make signoff` but with both configurations as release runs (`tools/release.sh`); at commit 2ee7124 it is release 1.2's: release 1.0's bank and top and release 1.1's change are built without being signed off again, then release 1.2 is built, handed off, and its two configurations are signed off as release runs (`signoff run --release`) after runs of their recorded checks, with its own checks and DRC windows; the committed views of release 1.2 are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
 
-`make test` runs three lists side by side, all on the release 1.3 sources:
+`make test` runs three lists side by side, all on the release 1.4 sources:
 
 - `signoff lock`, `signoff run --only lock,design,bench,coverage` and
   `--only mutants` on `l2f_bank_repair`, and the four-state reset check on
@@ -338,7 +369,7 @@ release run of the same machine.
 ## Testbench
 
 The self-checking testbench (`tb/l2f_tb.sv`, with the patches of releases
-1.1 and 1.3 its twelve runs) checks every response, snoop answer and
+1.1, 1.3 and 1.4 its twelve runs) checks every response, snoop answer and
 writeback of its runs against the reference model and a model
 of the rest of the memory system, at the top's ports and in the bank's
 sign-off alike. The verification note, `doc/verification.rst`, gives the rules
@@ -350,13 +381,19 @@ under Mutants.
 
 `signoff/pending` is empty. These are open or were not checked:
 
-- Release 1.3: `make release` has not yet run through. The run started
-  from a clean clone of f95b5e0 placed the top (the same database as the
-  signed-off build's, byte for byte) and rebuilt release 1.2's bank, whose
-  hand-off LEF and Liberty equal `views/release_1_2` byte for byte and whose
-  final database took a sum other than this build's (see the item on the
-  bank's final database); it did not finish within the session that
-  started it.
+- Release 1.4 has had no release run (`make release`), and releases 1.2
+  and 1.3 had none either. The last release 1.3 run, from a clean clone of
+  f95b5e0, placed the top byte for byte as the signed-off build and rebuilt
+  release 1.2's bank with equal views before its session ended.
+- A snoop answer with `DataTransfer` also waits for every `UPDATE` that its
+  bank takes while the snoop's lookup is in progress, whatever the set
+  (design review J1). With `UPDATE` packets to four other sets of the bank
+  taken in that window, a `READ_SHARED` was answered 16 cycles after
+  acceptance, and a later snoop to an idle bank waited behind it. The
+  interface states the wait, and the a+7 figure and the 9-cycle limit hold
+  while the bank takes no request during the snoop's flight. A compare of
+  each such `UPDATE` with the snoop's set would remove the wait; it is not
+  in release 1.4.
 - The timing models of both levels are written in `func`, where `scan_en`
   is held at 0, so they carry no check on `scan_en`. The top's shift
   sign-off therefore times `scan_en` only to the top's own flops, and only
