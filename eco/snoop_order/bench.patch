@@ -59,7 +59,7 @@
        tick(100);
        auto_credits(14, 14);
        foreach (pending[i]) wait_request(pending[i]);
-@@ -2963,6 +2997,83 @@
+@@ -2963,6 +2997,113 @@
      config_stream(OP_FILL, REG_STATUS, '{12});
      config_stream(OP_LOOKUP, REG_LEVELS, '{4, 7, 9, 10, 12, 15, 60});
      config_stream(OP_FILL, REG_LEVELS, '{5, 8, 11, 13, 14, 16, 200});
@@ -134,12 +134,42 @@
 +    flush(8'hFF, 32);
 +  endtask
 +
++  // A snoop of a line just updated, while the UPDATE's answer waits in its
++  // bank behind three LOOKUPs. Seven snoop offsets over four rounds put the
++  // UPDATE in every entry of the bank's answer ring at every offset, since
++  // each pass takes five requests of the bank.
++  localparam int QUEUED_SET = 62;
++
++  task automatic snoop_behind_lookups();
++    line_t  snooped;
++    int     h;
++    int     update;
++    int     snoop;
++    longint t;
++    for (int round = 0; round < 4; round++)
++      for (int offset = 1; offset <= 7; offset++) begin
++        wait_quiet();
++        snooped = random_line(ORDER_BANK, QUEUED_SET);
++        do_request(0, OP_FILL, ST_E, snooped, RSP_FILLED, h);
++
++        t = cycle + 4;
++        for (int k = 0; k < 3; k++)
++          h = push_packet(1, OP_LOOKUP, ST_I, random_line(ORDER_BANK, QUEUED_SET + 1 + k), '0, '0, -1, t - 3 + k);
++        update = push_packet(0, OP_UPDATE, ST_M, snooped, '0, '0, -1, t);
++        snoop = push_snoop(SNP_READ_UNIQUE, snooped, t + offset);
++        wait_snoop(snoop);
++        wait_request(update);
++      end
++    wait_quiet();
++  endtask
++
 +  // READ_ONCE starts from S, because from E it answers the same and leaves
 +  // the same state whether or not it saw the UPDATE's M
 +  task automatic test_snoop_order();
 +    snoop_behind_update(SNP_READ_UNIQUE, ST_E, ANS_DT | ANS_WU, RSP_MISS, ST_I);
 +    snoop_behind_update(SNP_READ_SHARED, ST_E, ANS_DT | ANS_IS | ANS_WU, RSP_UPDATED, ST_M);
 +    snoop_behind_update(SNP_READ_ONCE, ST_S, ANS_DT | ANS_IS, RSP_UPDATED, ST_M);
++    snoop_behind_lookups();
    endtask
  
    // FINISH
