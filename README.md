@@ -42,9 +42,17 @@ targets and configurations as release 1.3, around the unchanged bank of
 release 1.2. Release 1.3's own top is not part of this build; `make
 repair-top` at commit e431b91 builds it.
 
-**Status: in layout (run `l2f_top_repair_2`), not yet signed off.** The
-new check of the bench fails on the release 1.3 RTL and passes on release
-1.4's (the verification note, "Release 1.4").
+**Status: laid out, not signed off.** The top was laid out again from
+the sources of commit 8c0d0da (run `l2f_top_repair_2`, record
+`runs/l2f_top_repair_2.rst`). After the flow's single ECO round one
+endpoint misses setup at SS by 2.5 ps (`u_wb_buffer/sent_bank_q[1]` to
+`rel_valid[4]`, 1 of 8,666), which sign-off's `slack` check reads the same;
+the miss stands in `signoff/pending`, and a second ECO round on the routed
+database is the next step. The bench, coverage and mutants of
+`l2f_top_repair` pass on these sources, the new check fails on the release
+1.3 RTL and passes on release 1.4's (the verification note, "Release 1.4"),
+and the four bench figures are unchanged (2.000, 526, 8, 2). No hand-off
+views of release 1.4 are committed yet, and there has been no release run.
 
 ## Release 1.3
 
@@ -241,7 +249,8 @@ of release 1.2 has not been run yet. Open items of release 1.2:
 | 1.0 | the block | 9522c81 |
 | 1.1 | `STATUS` bit 5, writeback sent, in the top's metal layers | c35a4a8 |
 | 1.2 | SRAM clock gates in the bank, as a placement change | 6cf1858, not yet released |
-| 1.3 | flush start after owed responses, channel 0 pacing, `scan_en` timed in shift; top laid out again | signed off on the build of e5b7f4f (views 57a420f), not yet released |
+| 1.3 | flush start after owed responses, channel 0 pacing, `scan_en` timed in shift; top laid out again | signed off on the build of e5b7f4f (views 57a420f), replaced by 1.4 before a release run |
+| 1.4 | data-carrying snoop answers after the `UPDATED` they reflect, `UPDATE` held while a `FILL` is owed; top laid out again | laid out from 8c0d0da, one endpoint 2.5 ps short of setup, not signed off |
 
 ## Targets and results
 
@@ -379,7 +388,8 @@ under Mutants.
 
 ## Open items
 
-`signoff/pending` is empty. These are open or were not checked:
+`signoff/pending` holds one row, the top's setup miss of release 1.4 (its
+status above). These are open or were not checked:
 
 - Release 1.4 has had no release run (`make release`), and releases 1.2
   and 1.3 had none either. The last release 1.3 run, from a clean clone of
