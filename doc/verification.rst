@@ -483,3 +483,15 @@ unanswered ``UPDATE`` would be flagged, although the interface allows it. No
 run produces one. The check reads only the snoop's own line, and no run
 sends ``UPDATE`` packets of other sets of the snoop's bank during its
 flight, which the design also waits for (design review J1).
+
+The top's mutants check of ``l2f_top_repair`` passes with three survivors.
+Two are the bank's survivors of release 1.3. The third is new: bit 2 of
+``update_done`` held at 1 in the snoop distribution's mask while a snoop's
+result is outstanding (``l2f_snoop_dist.sv``, the last branch of
+``order_next``), which drops an owed ``UPDATE`` in entry 2 of the bank's
+answer ring from the snoop's mask. Scenario D then gained a sweep of a
+``READ_UNIQUE`` at seven offsets behind an ``UPDATE`` queued behind three
+``LOOKUP`` packets of its bank, over all four ring entries, and the mutant
+still survived. The sweep does not reach the case that kills it, an
+``UPDATED`` still owed when a snoop that the bank took after the
+``UPDATE`` returns its result. This is a listed weakness of the bench.

@@ -81,7 +81,15 @@ finish report then reads a worst setup slack of -2.5 ps, on one endpoint:
 The new routes of the round moved that path, which the round's repair had
 left at +5.2 ps. The flow runs one ECO round, so the miss stands in
 ``signoff/pending``, and a second round on the routed database is the next
-step. The top's own cells take 4,887 um\ :sup:`2` (release 1.3: 4,092), of
+step. A trial of such a round, the same script on the first round's
+database as a further variant (not committed), stopped at once::
+
+  Error: eco.tcl, 80 invalid command name "NULL"
+
+The clock leaf split names its buffer copies ``clock_leaf_split_N`` from 0
+in every round, so the second round's first copy clashed with the first
+round's and was not created. The split must name its copies apart before a
+second round can run. The top's own cells take 4,887 um\ :sup:`2` (release 1.3: 4,092), of
 which the 844 hold buffers of the tree stage and the repair buffers take most
 of the growth.
 
@@ -89,12 +97,19 @@ Sign-off
 --------
 
 ``l2f_bank_repair`` ran in full with ``--record`` on the rebuilt bank and the
-release 1.4 bench. A run of ``l2f_top_repair`` with ``--only`` on every layout
+release 1.4 bench (sources of 8c0d0da) and gave ``SIGNOFF PASS`` (31 checks,
+``faults`` 3 of 3, bench figures 2, 526, 8, 2); its recorded figures are in
+``runs/signoff.csv``. A run of ``l2f_top_repair`` with ``--only`` on every layout
 and timing check gave ``FAIL slack``::
 
   FAIL  slack  29 of 30 items passed
     fail setup/func/SS: -0.002541 ns (at least 0), u_wb_buffer/sent_bank_q[1]$_DFFE_PP_/QN
     to u_wb_buffer/rel_valid[4]$_SDFF_PN0_/D; 1 of 8666 endpoints miss, by 0.002541 ns in all
 
-Earlier runs on the same sources gave ``PASS`` for the top's ``bench`` (15
-items, figures 2, 526, 8, 2), ``coverage`` and ``mutants``.
+Every other check of that run that finished passed: size, placement,
+structure, grid, crossings, equiv, macros, electrical, parasitics, corners,
+rtl. The run was stopped before power, ir, drc, lvs and gatesim finished.
+Separate runs gave ``PASS`` for the top's ``bench`` (15 items, figures 2,
+526, 8, 2) and ``coverage`` on the sources of cfda131, and ``mutants`` on
+those of 8c0d0da with three survivors, one in the new mask logic (the
+verification note, "Release 1.4").

@@ -48,11 +48,18 @@ the sources of commit 8c0d0da (run `l2f_top_repair_2`, record
 endpoint misses setup at SS by 2.5 ps (`u_wb_buffer/sent_bank_q[1]` to
 `rel_valid[4]`, 1 of 8,666), which sign-off's `slack` check reads the same;
 the miss stands in `signoff/pending`, and a second ECO round on the routed
-database is the next step. The bench, coverage and mutants of
-`l2f_top_repair` pass on these sources, the new check fails on the release
-1.3 RTL and passes on release 1.4's (the verification note, "Release 1.4"),
-and the four bench figures are unchanged (2.000, 526, 8, 2). No hand-off
-views of release 1.4 are committed yet, and there has been no release run.
+database is the next step (a trial stopped at a name clash of the clock
+leaf split's buffer copies, which the run record describes). The top's
+`bench` and `coverage` passed on the sources of commit cfda131, and its
+`mutants` on those of 8c0d0da with three survivors, one of them in the new
+mask logic that the bench does not yet reach (the verification note,
+"Release 1.4"). The new check fails on the release 1.3 RTL and passes on
+release 1.4's, and the four bench figures are unchanged (2.000, 526, 8, 2).
+No hand-off views of release 1.4 are committed yet, and there has been no
+release run.
+The bank, unchanged and rebuilt from the same sources in this build, gave
+`SIGNOFF PASS l2f_bank_repair` with `--record` (31 checks) on the release
+1.4 bench.
 
 ## Release 1.3
 
