@@ -106,7 +106,7 @@
  
    // HEAD RETIREMENT
    logic [CHANNELS-1:0] bad_go;
-@@ -288,6 +321,66 @@
+@@ -288,6 +321,77 @@
      end
    end
  
@@ -134,12 +134,10 @@
 +      bank_update[b] = select_second[b] ? head_update[1] : head_update[0];
 +      bank_left[b] = rsp_taken[0][b] | rsp_taken[1][b];
 +      fill_owed[b] = |ring_fill_q[b];
-+      for (int k = 0; k < BANK_RSP_DEPTH; k++) begin
-+        put_mask[b][k] = bank_taken[b] & (put_q[b] == 2'(k));
-+        out_mask[b][k] = bank_left[b] & (out_q[b] == 2'(k));
-+        update_put[b][k] = put_mask[b][k] & bank_update[b];
-+        update_done[b][k] = out_mask[b][k] & ring_update_q[b][k];
-+      end
++      put_mask[b] = bank_taken[b] ? BANK_RSP_DEPTH'(1) << put_q[b] : '0;
++      out_mask[b] = bank_left[b] ? BANK_RSP_DEPTH'(1) << out_q[b] : '0;
++      update_put[b] = put_mask[b] & {BANK_RSP_DEPTH{bank_update[b]}};
++      update_done[b] = out_mask[b] & ring_update_q[b];
 +    end
 +  end
 +
@@ -159,12 +157,25 @@
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
++  logic [NUM_BANKS-1:0][BANK_RSP_DEPTH-1:0][SET_W-1:0]   ring_set_next;
++
++  always_comb begin
 +    for (int b = 0; b < NUM_BANKS; b++) begin
++      logic [BANK_RSP_DEPTH-1:0]            put_entry;
++      logic [BANK_RSP_DEPTH-1:0][SET_W-1:0] sets;
++      logic [BADDR_W-1:0]                   addr;
++      put_entry = update_put[b];
++      sets = ring_set_q[b];
++      addr = bank_addr[b];
 +      for (int k = 0; k < BANK_RSP_DEPTH; k++) begin
-+        if (update_put[b][k]) ring_set_q[b][k] <= bank_addr[b][SET_W-1:0];
++        if (put_entry[k]) sets[k] = addr[SET_W-1:0];
 +      end
++      ring_set_next[b] = sets;
 +    end
++  end
++
++  always_ff @(posedge clk) begin
++    ring_set_q <= ring_set_next;
 +  end
 +
 +  assign update_owed = ring_update_q;
@@ -222,7 +233,7 @@
      owning = (slot_type[front_q] == SNP_READ_UNIQUE)
             | (slot_type[front_q] == SNP_CLEAN_INVALID)
             | (slot_type[front_q] == SNP_MAKE_INVALID);
-@@ -310,6 +322,43 @@
+@@ -310,6 +322,51 @@
      end
    end
  
@@ -233,10 +244,16 @@
 +  // landing registers, and all of them when the answer carries no data.
 +  logic [BANK_RSP_DEPTH-1:0] head_order;
 +
++  logic [BANK_RSP_DEPTH-1:0]            head_put;
++  logic [BANK_RSP_DEPTH-1:0]            head_owed;
++  logic [BANK_RSP_DEPTH-1:0][SET_W-1:0] head_sets;
++
 +  always_comb begin
++    head_put = update_put[head_bank];
++    head_owed = update_owed[head_bank];
++    head_sets = update_set[head_bank];
 +    for (int k = 0; k < BANK_RSP_DEPTH; k++) begin
-+      head_order[k] = update_put[head_bank][k]
-+                    | (update_owed[head_bank][k] & (update_set[head_bank][k] == head_line[BANK_W +: SET_W]));
++      head_order[k] = head_put[k] | (head_owed[k] & (head_sets[k] == head_line[BANK_W +: SET_W]));
 +    end
 +  end
 +
@@ -244,10 +261,12 @@
 +
 +  always_comb begin
 +    for (int s = 0; s < SLOTS; s++) begin
++      logic [7:0] data;
++      data = arrival_data[s];
 +      if (prepare[s]) begin
 +        order_next[s] = head_order & ~update_done[head_bank];
 +      end else if (arriving[s] & ~slot_done[s]) begin
-+        order_next[s] = arrival_data[s][CR_DATA_TRANSFER] ? slot_order[s] & ~update_done[slot_bank[s]] : '0;
++        order_next[s] = data[CR_DATA_TRANSFER] ? slot_order[s] & ~update_done[slot_bank[s]] : '0;
 +      end else if (slot_done[s]) begin
 +        order_next[s] = slot_order[s] & ~update_done[slot_bank[s]];
 +      end else begin
