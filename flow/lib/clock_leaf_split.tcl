@@ -41,8 +41,13 @@ proc split_slow_clock_leaves {limit margin} {
             utl::warn FLW 996 "Clock driver [$driver_inst getName] has no input net."
             continue
         }
-        set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_leaf_split_$split]
-        set leaf [odb::dbNet_create $block ${name}_split_$split]
+        # Names stay unique over every call: the tree stage's and each ECO round's.
+        set index 0
+        while {[$block findInst clock_leaf_split_$index] ne "NULL" || [$block findNet ${name}_split_$index] ne "NULL"} {
+            incr index
+        }
+        set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_leaf_split_$index]
+        set leaf [odb::dbNet_create $block ${name}_split_$index]
         $leaf setSigType CLOCK
         set x_sum 0
         set y_sum 0
