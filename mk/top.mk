@@ -111,9 +111,11 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sum
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 
 # ECO
-# One round on the routed top as it stands: repair, route again where cells
-# changed, fill, and the finish steps. It writes the eco variant beside the
-# base one, and the top is signed off on that variant (TOP_VARIANT).
+# Rounds on the routed top as it stands: repair, route again where cells
+# changed, extract again, and a second round while a corner misses its slack
+# by the script's limit; then fill and the finish steps. It writes the eco
+# variant beside the base one, and the top is signed off on that variant
+# (TOP_VARIANT).
 # The round takes one extraction of its own, so that it need not wait for a
 # sign-off run; TOP_ECO_EXTRACT= (empty) takes sign-off's parasitics instead.
 TOP_ECO_EXTRACT ?= 1

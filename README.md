@@ -337,7 +337,7 @@ installs the Debian packages it uses.
 | `make test` | the CI checks (below); the test command |
 | `make model` | the two protocol models with rumur (outside CI, about five minutes) |
 | `make bank-final`, `make top-final` | each level to GDS; `make bank-place` and the like stop earlier |
-| `make bank-eco`, `make top-eco` | one ECO round on a routed level with its own extraction, written as the `eco` variant; both levels are signed off, modelled and handed off from their `eco` variants |
+| `make bank-eco`, `make top-eco` | ECO on a routed level with its own extraction, written as the `eco` variant (the bank one round; the top a second round, after extracting again, while a corner's worst slack is under 2 ps); both levels are signed off, modelled and handed off from their `eco` variants |
 | `make parasitics-compare` | the 20 worst setup and hold endpoints of each level, timed with extraction and with the placement estimate |
 | `make bank-abstract` | the bank's own LEF and Liberty views, one corner a session, with an ideal edge at `clk`; the top's flow and sign-off read models written the same way with the clock slew of the top's tree at the bank's first buffer (`build/l2f_bank/views_context`) |
 | `make bank-signoff`, `make top-signoff` | the `signoff` command on each level |
