@@ -59,7 +59,7 @@
        tick(100);
        auto_credits(14, 14);
        foreach (pending[i]) wait_request(pending[i]);
-@@ -2963,6 +2997,113 @@
+@@ -2963,6 +2997,131 @@
      config_stream(OP_FILL, REG_STATUS, '{12});
      config_stream(OP_LOOKUP, REG_LEVELS, '{4, 7, 9, 10, 12, 15, 60});
      config_stream(OP_FILL, REG_LEVELS, '{5, 8, 11, 13, 14, 16, 200});
@@ -138,13 +138,19 @@
 +  // bank behind three LOOKUPs. Seven snoop offsets over four rounds put the
 +  // UPDATE in every entry of the bank's answer ring at every offset, since
 +  // each pass takes five requests of the bank.
++  // With others set, LOOKUPs of the banks above bank 5 follow the UPDATE on
++  // channel 0 and land in the merge in the same cycles as its UPDATED. The
++  // FILL of bank 5 had the channel's last grant, so the round robin lets them
++  // go first, and the UPDATED is still owed when the snoop's result returns.
 +  localparam int QUEUED_SET = 62;
 +
-+  task automatic snoop_behind_lookups();
++  task automatic snoop_behind_lookups(int others);
 +    line_t  snooped;
 +    int     h;
 +    int     update;
 +    int     snoop;
++    int     ahead [$];
++    int     behind = 0;
 +    longint t;
 +    for (int round = 0; round < 4; round++)
 +      for (int offset = 1; offset <= 7; offset++) begin
@@ -156,11 +162,22 @@
 +        for (int k = 0; k < 3; k++)
 +          h = push_packet(1, OP_LOOKUP, ST_I, random_line(ORDER_BANK, QUEUED_SET + 1 + k), '0, '0, -1, t - 3 + k);
 +        update = push_packet(0, OP_UPDATE, ST_M, snooped, '0, '0, -1, t);
++        ahead.delete();
++        for (int k = 0; k < others; k++)
++          ahead.push_back(push_packet(0, OP_LOOKUP, ST_I, random_line(ORDER_BANK + 1 + k, QUEUED_SET), '0, '0, -1,
++                                      t + 3 + k));
 +        snoop = push_snoop(SNP_READ_UNIQUE, snooped, t + offset);
 +        wait_snoop(snoop);
 +        wait_request(update);
++
++        // Merge order
++        foreach (ahead[i]) wait_request(ahead[i]);
++        if (others > 0 && reqs[update].t_response > reqs[ahead[others - 1]].t_response) behind++;
 +      end
 +    wait_quiet();
++    if (others > 0)
++      $display("snoop order behind LOOKUPs: UPDATED after the responses of %0d other banks in %0d of 28 passes", others,
++               behind);
 +  endtask
 +
 +  // READ_ONCE starts from S, because from E it answers the same and leaves
@@ -169,7 +186,8 @@
 +    snoop_behind_update(SNP_READ_UNIQUE, ST_E, ANS_DT | ANS_WU, RSP_MISS, ST_I);
 +    snoop_behind_update(SNP_READ_SHARED, ST_E, ANS_DT | ANS_IS | ANS_WU, RSP_UPDATED, ST_M);
 +    snoop_behind_update(SNP_READ_ONCE, ST_S, ANS_DT | ANS_IS, RSP_UPDATED, ST_M);
-+    snoop_behind_lookups();
++    snoop_behind_lookups(0);
++    snoop_behind_lookups(2);
    endtask
  
    // FINISH
