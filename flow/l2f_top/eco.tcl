@@ -12,6 +12,14 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+
+# BANK INPUTS
+# The bank's model leaves out the 5% derate of the bank's own input paths and
+# clock tree, which flat timing of both levels applies, so a setup check at a
+# bank input reads better here than flat (by 23 ps at u_bank7/req_addr[2] in
+# run l2f_top_repair_3). Those checks take 25 ps more setup uncertainty in
+# the rounds, and the written SDC leaves it out.
+set_clock_uncertainty -setup [expr {30 + 25}] [get_pins u_bank*/clk]
 source $::env(LAYER_PARASITICS_FILE)
 foreach {corner spef} $::env(ECO_PARASITICS) {
   read_spef -corner $corner $spef
@@ -192,4 +200,5 @@ check_placement
 global_connect
 
 write_db $::env(RESULTS_DIR)/5_route.odb
+unset_clock_uncertainty -setup [get_pins u_bank*/clk]
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
