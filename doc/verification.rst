@@ -456,10 +456,9 @@ cycle fails too.
      - t+78, ``UPDATED``
      - ``HIT`` in M
 
-Run alone, scenario D takes 3,745 cycles. On the release 1.3 RTL it fails
-at its first case (cycle 602), where
-the ``READ_UNIQUE`` takes Z with ``PassDirty`` from the M that the
-``UPDATE`` wrote, 42 cycles before that ``UPDATED``. The rows of release 1.3
+On the release 1.3 RTL scenario D fails at its first case, where the
+``READ_UNIQUE`` takes Z with ``PassDirty`` from the M that the ``UPDATE``
+wrote, 42 cycles before that ``UPDATED``. The rows of release 1.3
 come from a run with ``+keep_going``. On the release 1.4 RTL the ``UPDATE``
 reaches the bank after the ``FILLED``, so the snoop sees Z as it was and
 answers at a+7. The ``READ_SHARED`` answer byte is the same from E and M, so
@@ -484,14 +483,29 @@ run produces one. The check reads only the snoop's own line, and no run
 sends ``UPDATE`` packets of other sets of the snoop's bank during its
 flight, which the design also waits for (design review J1).
 
-The top's mutants check of ``l2f_top_repair`` passes with three survivors.
-Two are the bank's survivors of release 1.3. The third is new: bit 2 of
-``update_done`` held at 1 in the snoop distribution's mask while a snoop's
+Scenario D also sweeps a ``READ_UNIQUE`` at seven offsets behind an
+``UPDATE`` of bank 5 that is queued behind three ``LOOKUP`` packets of the
+same bank, over four rounds, so that the ``UPDATE`` takes every entry of the
+bank's answer ring at every offset. The sweep runs twice. In the second pass
+two ``LOOKUP`` packets of banks 6 and 7 follow the ``UPDATE`` on channel 0,
+and their answers take the channel's merge in the two cycles in which the
+``UPDATED`` is ready. The ``UPDATED`` is then still owed when the snoop's
+result returns, which is the case for the owed-update mask of a snoop in
+flight. With entry 2 of that mask dropped in every slot while the snoop's
 result is outstanding (``l2f_snoop_dist.sv``, the last branch of
-``order_next``), which drops an owed ``UPDATE`` in entry 2 of the bank's
-answer ring from the snoop's mask. Scenario D then gained a sweep of a
-``READ_UNIQUE`` at seven offsets behind an ``UPDATE`` queued behind three
-``LOOKUP`` packets of its bank, over all four ring entries, and the mutant
-still survived. The sweep does not reach the case that kills it, an
-``UPDATED`` still owed when a snoop that the bank took after the
-``UPDATE`` returns its result. This is a listed weakness of the bench.
+``order_next``), the first pass alone passes and the second fails at cycle
+9,140 (seed 1), where the snoop is answered ``DT PD WU`` in the same cycle
+as the ``UPDATED``. The top's mutants check still lists that mutant as a
+survivor, because it drops the bit in one of the 12 snoop slots only. Each
+pass takes five requests of the bank and one slot, so, as we read it, the
+passes whose ``UPDATE`` lands in ring entry 2 all use slots of one residue
+modulo 4, and the mutated slot is never among them. This is a listed
+weakness of the bench, and the sweep needs a slot step apart from the
+ring's.
+
+The second pass has no slack to spare, since it rests on the merge's
+round-robin state, the landing register's pacing and the tag pipeline's
+write slot. The run prints how many passes left the ``UPDATED`` behind both
+other answers (28 of 28 on release 1.4), so that a change of that timing
+shows. The ordering run takes 10,784 cycles at seed 1 (9,981 without the
+second pass).

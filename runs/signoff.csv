@@ -67,18 +67,18 @@ l2f_top_repair,bench_clean_sweep_cycles,526
 l2f_top_repair,bench_credit_to_request_cycles,2
 l2f_top_repair,bench_flush_cycles_per_line,2
 l2f_top_repair,bench_snoop_latency_cycles,8
-l2f_top_repair,cell_area_um2,4091.8
+l2f_top_repair,cell_area_um2,4629.97
 l2f_top_repair,core_area_um2,108335
 l2f_top_repair,die_area_um2,109849
 l2f_top_repair,excepted_endpoints,0
 l2f_top_repair,exceptions,1
-l2f_top_repair,hold_slack_ns,0.005114
+l2f_top_repair,hold_slack_ns,0.006991
 l2f_top_repair,period_ns,0.941
-l2f_top_repair,power_mw,125.289
-l2f_top_repair,setup_slack_ns,0.004197
-l2f_top_repair,synth_cells,25483
-l2f_top_repair,timed_endpoints,19425
-l2f_top_repair,wire_length_um,366824
+l2f_top_repair,power_mw,126.46
+l2f_top_repair,setup_slack_ns,0.00452
+l2f_top_repair,synth_cells,29636
+l2f_top_repair,timed_endpoints,21525
+l2f_top_repair,wire_length_um,397541
 l2f_top_sram_cg,bench_clean_sweep_cycles,526
 l2f_top_sram_cg,bench_credit_to_request_cycles,2
 l2f_top_sram_cg,bench_flush_cycles_per_line,2

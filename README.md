@@ -43,23 +43,33 @@ release 1.2. Release 1.3's own top is not part of this build; `make
 repair-top` at commit e431b91 builds it.
 
 **Status: laid out, not signed off.** The top was laid out again from
-the sources of commit 8c0d0da (run `l2f_top_repair_2`, record
-`runs/l2f_top_repair_2.rst`). After the flow's single ECO round one
-endpoint misses setup at SS by 2.5 ps (`u_wb_buffer/sent_bank_q[1]` to
-`rel_valid[4]`, 1 of 8,666), which sign-off's `slack` check reads the same;
-the miss stands in `signoff/pending`, and a second ECO round on the routed
-database is the next step (a trial stopped at a name clash of the clock
-leaf split's buffer copies, which the run record describes). The top's
-`bench` and `coverage` passed on the sources of commit cfda131, and its
-`mutants` on those of 8c0d0da with three survivors, one of them in the new
-mask logic that the bench does not yet reach (the verification note,
-"Release 1.4"). The new check fails on the release 1.3 RTL and passes on
-release 1.4's, and the four bench figures are unchanged (2.000, 526, 8, 2).
-No hand-off views of release 1.4 are committed yet, and there has been no
-release run.
-The bank, unchanged and rebuilt from the same sources in this build, gave
-`SIGNOFF PASS l2f_bank_repair` with `--record` (31 checks) on the release
-1.4 bench.
+the sources of commit 4172e61 (run `l2f_top_repair_3`, record
+`runs/l2f_top_repair_3.rst`), with the top's ECO now in two rounds, after
+which the flow reads +4.5 ps of setup at SS. A full run of `l2f_top_repair`
+with `--record` passed every check but two items of bookkeeping: a pending
+row that no longer fails, and the hand-off views, which were not yet
+committed. Both are mended (`views/release_1_4` holds this run's views),
+and the configuration has not been run again since. Sign-off reads setup
++4.5 ps at SS and hold +7.0 ps at FF.
+
+Flat timing of both levels, one of the project's own checks, misses setup
+at SS by 4.0 ps on one endpoint, from `u_req_dist/head_fill[1]` to a
+register of `u_bank7`'s request queue behind a hold buffer, where the
+bank's model reads the bank input at +19.1 ps. The model leaves out the 5%
+derate of the bank's own input path and clock, so the top's ECO now gives
+setup checks at the bank inputs 25 ps more uncertainty. That change is
+committed, but no layout from it has been read by flat timing or signed
+off yet, and the miss stands in `signoff/pending`. Every other own check
+passed on run `l2f_top_repair_3`: the clock report, hold, SLVT and
+floorplan shares, scan shift through every chain, the reset check and the
+hand-off models against flat timing.
+
+The bank, unchanged and rebuilt from the same sources, gave `SIGNOFF PASS
+l2f_bank_repair` with `--record` (31 checks) on the final bench. The top's
+`bench`, `coverage` and `mutants` pass on these sources. The mutant of one
+snoop slot's owed-update mask still survives, since the bench's new pass
+reaches that mask in three of the 12 slots only (the verification note,
+"Release 1.4"). There has been no release run.
 
 ## Release 1.3
 
