@@ -626,8 +626,9 @@ control, the data banks and the interconnect:
   line, nor snoop the line until the fill is done. The L2 control therefore
   completes the read to the interconnect only once the ``FILL``'s response
   is valid at the port, and a snoop of the line accepted before that cycle is
-  outside these rules. Our answers reflect an ``UPDATE`` only after its
-  ``UPDATED``, but a ``FILL`` has no such order of its own.
+  outside these rules. Our answers that carry ``DataTransfer`` reflect an
+  ``UPDATE`` only after its ``UPDATED``. A ``FILL`` has no such order of
+  its own.
 
 One line every two cycles needs each credit back within 14 cycles of its
 request.

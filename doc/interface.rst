@@ -863,7 +863,9 @@ Where requests meet
        response of every ``FILL`` that the bank took before it is valid at
        the port; until then it holds the head of its channel's queue, and a
        ``FILL`` to the same bank at the head of the other channel waits
-       behind it
+       while the ``UPDATE`` is held. In the cycle of its release the round
+       robin of the channels orders the two, so at most one such ``FILL``
+       passes it
    * - snoop that transfers data against an ``UPDATE`` of its line
      - if the bank applied the ``UPDATE`` first, the snoop's answer reflects
        the state written and is valid no sooner than the cycle after the

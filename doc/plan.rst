@@ -198,8 +198,10 @@ A ``FILLED`` waits for snoops in flight, and a snoop may now wait for an
 ``UPDATED``. If that ``UPDATED`` sat behind the ``FILLED`` in the same bank,
 the two would wait for each other. The request distribution therefore sends
 an ``UPDATE`` only while its bank owes no ``FILL`` response. A ``FILL`` of
-the other channel to that bank waits behind a held ``UPDATE``, so a run of
-fills cannot hold it for ever. An ``UPDATED`` then waits only for responses
+the other channel to that bank waits while the ``UPDATE`` is held. In the
+cycle of its release the round robin of the channels orders the two, so at
+most one such ``FILL`` passes it, and a run of fills cannot hold it for
+ever. An ``UPDATED`` then waits only for responses
 that wait for nothing, and the cycle cannot form. A snoop is kept away from
 a line while its ``FILL`` is in flight by the interconnect, so a ``FILLED``
 needs no such rule.

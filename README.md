@@ -17,9 +17,10 @@ north row MX, with the top's logic in the spine between them.
 
 ## Release 1.4
 
-Release 1.4 orders snoop answers after the updates that they reflect. The
-L2 control writes an updated line's data when it has the `UPDATED`, and an
-`UPDATED` can wait in its bank behind a `FILLED` that waits for a credit:
+Release 1.4 orders snoop answers that carry data after the updates that
+they reflect. The L2 control writes an updated line's data when it has the
+`UPDATED`, and an `UPDATED` can wait in its bank behind a `FILLED` that
+waits for a credit:
 
 - A snoop answer that carries `DataTransfer` is valid no sooner than the
   cycle after the response of every `UPDATE` of its line that the bank
@@ -30,7 +31,8 @@ L2 control writes an updated line's data when it has the `UPDATED`, and an
 - An `UPDATE` reaches its bank only once the bank has answered every `FILL`
   that it took before it, because that `FILLED` can wait for a snoop that
   waits for the `UPDATED`. A `FILL` of the other channel to that bank waits
-  behind a held `UPDATE`.
+  while the `UPDATE` is held. In the cycle of its release the round robin
+  of the channels orders the two, so at most one such `FILL` passes it.
 
 A snoop with no `UPDATE` of its bank in hand is answered as before, and the
 flush figures do not change. The interface specification, the plan, the
