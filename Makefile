@@ -10,3 +10,10 @@ help:
 	@echo "make handoff    hand-off views of both levels from their final databases, in build/handoff"
 
 -include mk/*.mk
+
+# A new checkout beside a kept build folder dates every file now, which would
+# make the rules that compare dates rebuild everything. This dates each file
+# by its last commit instead.
+.PHONY: restore-dates
+restore-dates:
+	python3 tools/restore_dates.py
