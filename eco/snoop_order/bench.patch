@@ -1,6 +1,31 @@
 --- a/tb/l2f_tb.sv
 +++ b/tb/l2f_tb.sv
-@@ -391,6 +391,34 @@
+@@ -136,6 +136,7 @@
+     bit         measure;         // counts toward the snoop latency figure
+     int         latency_low;     // accepted latencies of a measured snoop
+     int         latency_high;
++    int         slot;            // table slot it took, -1 until accepted
+     int         phase;
+   } snoop_t;
+ 
+@@ -147,6 +148,8 @@
+   int     snoop_flight [$];
+   int     snoop_answered;        // the last snoop whose response left
+   int     snoops_since_reset;    // so the next one takes slot snoops_since_reset % SNOOPS_IN_FLIGHT
++  int     requests_since_reset [NUM_BANKS];  // per bank, so its next takes ring entry count % BANK_RSP_DEPTH
++  int     update_entry [int];    // answer ring entry of each UPDATE accepted
+   int     id_owner [2][256];
+   logic [7:0] next_id [2];
+   int     set_requests [NUM_BANKS][NUM_SETS];
+@@ -357,6 +360,7 @@
+     s.measure = 1'b0;
+     s.latency_low = 0;
+     s.latency_high = 1000;
++    s.slot = -1;
+     s.phase = PH_WAITING;
+     snoops.push_back(s);
+     set_snoops[bank_of(line)][set_of(line)]++;
+@@ -391,6 +395,34 @@
    endfunction
  
    // RESPONSES
@@ -35,7 +60,7 @@
    function automatic void on_snoop_response(logic [7:0] answer);
      int      h;
      string   text;
-@@ -409,6 +437,7 @@
+@@ -409,6 +441,7 @@
      if (tracing && snoops[h].line == traced)
        $display("trace %0d: snoop type %0d accepted %0d answered %s", cycle, snoops[h].kind, snoops[h].t_accept,
                 answer_name(answer));
@@ -43,7 +68,34 @@
      text = model.check_snoop(snoops[h].line, snoops[h].kind, snoops[h].t_accept, cycle, answer, e);
      if (text != "") mismatch(text);
      else if (e.kind == EF_SNOOP) begin
-@@ -2054,9 +2083,14 @@
+@@ -776,6 +809,10 @@
+     r.t_accept = cycle;
+     model.accept(r);
+     reqs[h] = r;
++    if (is_tag_op(r.op) && !r.malformed) begin
++      if (r.op == OP_UPDATE) update_entry[h] = requests_since_reset[bank_of(r.line)] % BANK_RSP_DEPTH;
++      requests_since_reset[bank_of(r.line)]++;
++    end
+     if (chan == 0 && r.config_op) begin
+       config_alone[h] = 1'b1;
+       foreach (chan_flight[0][i])
+@@ -807,6 +844,7 @@
+       return;
+     end
+     snoops[h].phase = PH_ACCEPTED;
++    snoops[h].slot = snoops_since_reset % SNOOPS_IN_FLIGHT;
+     snoop_flight.push_back(h);
+     snoops_since_reset++;
+   endfunction
+@@ -1055,6 +1093,7 @@
+       reset_start = cycle;
+       reset_cleanup_at = cycle + 1;
+       snoops_since_reset = 0;
++      foreach (requests_since_reset[b]) requests_since_reset[b] = 0;
+       for (int port = 0; port < 3; port++) begin
+         port_open[port] = 1'b0;
+         port_flagged[port] = 1'b0;
+@@ -2054,9 +2093,14 @@
        int pending [3];
        request(0, OP_LOOKUP, ST_I, target, RSP_WB_PENDING, pending[0]);
        request(1, OP_FILL, ST_E, target, RSP_WB_PENDING, pending[1]);
@@ -59,7 +111,7 @@
        tick(100);
        auto_credits(14, 14);
        foreach (pending[i]) wait_request(pending[i]);
-@@ -2963,6 +2997,131 @@
+@@ -2963,6 +3007,148 @@
      config_stream(OP_FILL, REG_STATUS, '{12});
      config_stream(OP_LOOKUP, REG_LEVELS, '{4, 7, 9, 10, 12, 15, 60});
      config_stream(OP_FILL, REG_LEVELS, '{5, 8, 11, 13, 14, 16, 200});
@@ -143,6 +195,9 @@
 +  // FILL of bank 5 had the channel's last grant, so the round robin lets them
 +  // go first, and the UPDATED is still owed when the snoop's result returns.
 +  localparam int QUEUED_SET = 62;
++  localparam int HELD_ENTRY = 2;
++
++  bit held_slots [int];  // slots of snoops that met the UPDATE in entry HELD_ENTRY at offsets 1 to 6
 +
 +  task automatic snoop_behind_lookups(int others);
 +    line_t  snooped;
@@ -169,6 +224,7 @@
 +        snoop = push_snoop(SNP_READ_UNIQUE, snooped, t + offset);
 +        wait_snoop(snoop);
 +        wait_request(update);
++        if (others > 0 && offset <= 6 && update_entry[update] == HELD_ENTRY) held_slots[snoops[snoop].slot] = 1'b1;
 +
 +        // Merge order
 +        foreach (ahead[i]) wait_request(ahead[i]);
@@ -183,11 +239,32 @@
 +  // READ_ONCE starts from S, because from E it answers the same and leaves
 +  // the same state whether or not it saw the UPDATE's M
 +  task automatic test_snoop_order();
++    string slots_seen = "";
 +    snoop_behind_update(SNP_READ_UNIQUE, ST_E, ANS_DT | ANS_WU, RSP_MISS, ST_I);
 +    snoop_behind_update(SNP_READ_SHARED, ST_E, ANS_DT | ANS_IS | ANS_WU, RSP_UPDATED, ST_M);
 +    snoop_behind_update(SNP_READ_ONCE, ST_S, ANS_DT | ANS_IS, RSP_UPDATED, ST_M);
 +    snoop_behind_lookups(0);
-+    snoop_behind_lookups(2);
++
++    // A pass moves both the snoop slot and the UPDATE's ring entry by one,
++    // so a sweep meets entry 2 in only three of the twelve slots. A single
++    // snoop to bank 0 ahead of each repeat shifts the slot against the entry,
++    // and four sweeps meet entry 2 in every slot.
++    held_slots.delete();
++    for (int sweep = 0; sweep < 4; sweep++) begin
++      if (sweep > 0) snoop_slot_next((snoops_since_reset + 1) % SNOOPS_IN_FLIGHT);
++      snoop_behind_lookups(2);
++    end
++    foreach (held_slots[s]) slots_seen = {slots_seen, $sformatf(" %0d", s)};
++    $display("snoop order behind LOOKUPs: UPDATE in ring entry %0d with the snoop at offsets 1 to 6 in %0d of %0d slots:%0s",
++             HELD_ENTRY, held_slots.size(), SNOOPS_IN_FLIGHT, slots_seen);
    endtask
  
    // FINISH
+@@ -3048,6 +3234,7 @@
+     credit_on_snoop = -1;
+     snoop_answered = -1;
+     snoops_since_reset = 0;
++    foreach (requests_since_reset[b]) requests_since_reset[b] = 0;
+     snoop_on_writeback = -1;
+     snoop_on_writeback_delay = 0;
+     record_writebacks = 1'b0;
