@@ -46,15 +46,19 @@ $(REPAIR_SRC)/sources.sum: FORCE
 # other (make sram-cg-interface), and only the SRAM clock paths inside the bank differ. The ECO round,
 # the hand-off, sign-off and flat timing take release 1.2's. The thread count is fixed, so that a run
 # repeats.
+# The release run lays the top out beside the bank's build, on committed copies of the Liberty and LEF of
+# both in-context views (views/in_context, make in-context-commit), and checks them against the build's
+# once the bank is done (make in-context-check). The GDS merge waits for the bank's GDS.
 REPAIR_TOP_WORK = build/l2f_top_repair
 REPAIR_BANK_FINAL = build/l2f_bank/results/asap7/l2f_bank/sram_cg
 REPAIR_BANK_VIEWS = build/l2f_bank/views_context_sram_cg
-REPAIR_TREE_VIEWS = build/l2f_bank/views_context
+REPAIR_TREE_VIEWS ?= build/l2f_bank/views_context
+REPAIR_ECO_VIEWS ?= $(REPAIR_BANK_VIEWS)
 REPAIR_TOP_CORES = 12
 REPAIR_TOP_VARS = TOP_WORK=$(REPAIR_TOP_WORK) TOP_RTL_DIR=$(REPAIR_SRC)/rtl TOP_EARLY_VIEWS=views/release_1_2 \
 	TOP_BANK_GDS=$(REPAIR_BANK_FINAL)/6_final.gds TOP_CORES=$(REPAIR_TOP_CORES)
 
-.PHONY: repair-top-place repair-top-route repair-top
+.PHONY: repair-top-place repair-top-route repair-top-odb repair-top
 
 repair-top-place: repair-sources
 	$(MAKE) --no-print-directory $(REPAIR_TOP_VARS) TOP_VIEWS=views/release_1_2 top-place
@@ -62,10 +66,39 @@ repair-top-place: repair-sources
 repair-top-route: repair-sources
 	$(MAKE) --no-print-directory $(REPAIR_TOP_VARS) TOP_VIEWS=$(REPAIR_TREE_VIEWS) top-route
 
-repair-top: repair-sources
-	$(MAKE) --no-print-directory sram-cg-views
-	$(MAKE) --no-print-directory $(REPAIR_TOP_VARS) TOP_VIEWS=$(REPAIR_TREE_VIEWS) TOP_ECO_VIEWS=$(REPAIR_BANK_VIEWS) \
+repair-top-odb: repair-sources
+	$(if $(filter build/%,$(REPAIR_ECO_VIEWS)),$(MAKE) --no-print-directory sram-cg-views)
+	$(MAKE) --no-print-directory $(REPAIR_TOP_VARS) TOP_VIEWS=$(REPAIR_TREE_VIEWS) TOP_ECO_VIEWS=$(REPAIR_ECO_VIEWS) \
+	  top-eco-odb
+
+repair-top: repair-top-odb
+	$(MAKE) --no-print-directory $(REPAIR_TOP_VARS) TOP_VIEWS=$(REPAIR_TREE_VIEWS) TOP_ECO_VIEWS=$(REPAIR_ECO_VIEWS) \
 	  top-eco-final
+
+# IN-CONTEXT VIEWS
+# Copies of the Liberty and LEF of the bank's in-context views: release 1.0's, which the top's tree and
+# routing take, and release 1.2's, which its ECO rounds take. They are written by make in-context-commit
+# from a build of the bank and must equal every later build byte for byte.
+IN_CONTEXT_FILES = l2f_bank.lef l2f_bank_SS.lib l2f_bank_TT.lib l2f_bank_FF.lib
+IN_CONTEXT_PAIRS = build/l2f_bank/views_context:views/in_context/release_1_0 \
+	build/l2f_bank/views_context_sram_cg:views/in_context/release_1_2
+
+.PHONY: in-context-views in-context-commit in-context-check
+in-context-views:
+	$(MAKE) --no-print-directory -j3 $(addprefix $(BANK_CONTEXT_VIEWS)/,$(IN_CONTEXT_FILES))
+	$(MAKE) --no-print-directory sram-cg-views
+
+in-context-commit: in-context-views
+	@for pair in $(IN_CONTEXT_PAIRS); do \
+	  mkdir -p $${pair#*:} && for file in $(IN_CONTEXT_FILES); do cp $${pair%%:*}/$$file $${pair#*:}/; done; \
+	done
+
+in-context-check:
+	@status=0; for pair in $(IN_CONTEXT_PAIRS); do for file in $(IN_CONTEXT_FILES); do \
+	  if [ ! -f $${pair%%:*}/$$file ]; then echo "FAIL in-context views: $${pair%%:*}/$$file was not built"; status=1; \
+	  elif ! cmp -s $${pair%%:*}/$$file $${pair#*:}/$$file; then \
+	    echo "FAIL in-context views: $${pair%%:*}/$$file differs from $${pair#*:}/$$file"; status=1; fi; \
+	done; done; [ $$status = 0 ] && echo "in-context views: the bank's build equals the committed copies"; exit $$status
 
 # RESET CHECK OF THE PATCHED RTL
 check-reset-x-repair: repair-sources

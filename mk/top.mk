@@ -57,7 +57,7 @@ TOP_CTS_FILES = flow/l2f_top/clock.tcl flow/l2f_top/clock_repair.tcl flow/lib/cl
 	$(TOP_VIEWS)/l2f_bank_FF.lib
 TOP_GRT_FILES = flow/l2f_top/global_route.tcl flow/l2f_top/global_route_repair.tcl flow/lib/extracted_slew.tcl
 TOP_ROUTE_FILES =
-TOP_FINAL_FILES = $(TOP_BANK_GDS)
+TOP_FINAL_FILES =
 
 TOP_SYNTH_NEXT = FLOORPLAN
 TOP_FLOORPLAN_NEXT = PLACEMENT
@@ -105,10 +105,13 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/grt.sum
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_STAMPS)/route.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The GDS merge is the only step that reads the bank's GDS, so the top can be
+# finished and go through its ECO before the bank is done.
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.sum
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-finish do-gds
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BANK_GDS)
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-gds
 
 # ECO
 # Rounds on the routed top as it stands: repair, route again where cells
@@ -133,13 +136,14 @@ top-eco:
 	$(TOP_ORFS_ECO) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/l2f_top/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco ECO_ODB=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_PARASITICS='$(TOP_ECO_PARASITICS)'
 	$(TOP_ORFS_ECO) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc \
-	  do-6_report do-gds
+	  do-6_report
 
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds flow/l2f_top/eco.tcl flow/lib/extracted_slew.tcl \
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.odb flow/l2f_top/eco.tcl flow/lib/extracted_slew.tcl \
   flow/lib/split_loads.tcl flow/lib/clock_leaf_split.tcl
 	$(MAKE) --no-print-directory top-eco
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.odb $(TOP_BANK_GDS)
+	$(TOP_ORFS_ECO) DONT_USE_CELLS='$(TOP_DONT_USE)' FLOW_VARIANT=eco do-gds
 
 # SIGN-OFF
 # The full run of every check. It reads the final database and GDS, the bank's
@@ -171,7 +175,8 @@ $(TOP_SIGNOFF_OUT)/report.json: $(TOP_STAMPS)/signoff.sum
 	test -f $@
 	$(MAKE) --no-print-directory targets-copy-run-top
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-final top-signoff top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-eco-odb top-eco-final
+.PHONY: top-signoff top-early
 .PHONY: top-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -180,6 +185,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.odb
+top-eco-odb: $(TOP_ECO_RESULTS)/6_final.odb
 top-eco-final: $(TOP_ECO_RESULTS)/6_final.gds
 top-signoff: $(TOP_SIGNOFF_OUT)/report.json
 

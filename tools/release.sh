@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
 # The release run (make release) of release 1.4. It builds from the committed sources what release 1.4
 # starts from, without signing it off again: the bank of release 1.0 to its ECO round and the SRAM clock
-# gates of release 1.2 on it, with that bank's views. Then release 1.4: the top laid out again from the
-# patched RTL around that bank, the hand-off of both levels, and each configuration's sign-off as a release
-# run (signoff run --release) after a run of its recorded checks (--record), then the project's own checks.
+# gates of release 1.2 on it, with that bank's views. Beside that build the top of release 1.4 is laid out
+# again from the patched RTL, to the end of its ECO rounds, on the committed copies of the bank's
+# in-context Liberty and LEF (views/in_context), which the bank's build must then equal. Once the bank is
+# done, its configuration is signed off as a release run (signoff run --release) while the top's GDS,
+# extraction and hand-off are made, and then the top's configuration, with the project's own checks.
+# Both runs compare their figures with the committed record (runs/signoff.csv), which they may not write.
 #
 # The committed views of release 1.4 (LEF and Liberty of both levels, the top's early copies, and the
 # manifest) are replaced by the build's, each file that differed being named in
-# build/release/views_changed.txt, before the sign-off runs compare them in their rebuilt check.
+# build/release/views_changed.txt, before the top's sign-off compares them in its rebuilt check.
 #
 # Each step's start, end and exit status go to build/release/steps.tsv. The run goes on past a failed
 # sign-off verdict so that every figure is made, and exits non-zero if any step failed.
@@ -37,26 +40,29 @@ step() {
 
 m() { make --no-print-directory "$@"; }
 
-# STARTING POINT
-# The top's synthesis, floorplan and placement take the committed views of the release 1.2 bank, so they
-# run beside the bank's build.
+# STARTING POINT AND TOP LAYOUT
 B=build/l2f_bank/results/asap7/l2f_bank/sram_cg/6_final.odb
 bank_build() {
   m bank-final && m build/l2f_bank/results/asap7/l2f_bank/eco/6_final.gds && m sram-cg-sources && m sram-cg-synth \
     && m sram-cg-final && m -j3 handoff-bank HANDOFF_WORK=build/handoff_sram_cg BANK_HANDOFF_ODB=$B \
-    && m targets-extract-bank TARGETS_WORK=build/targets/sram_cg TARGETS_BANK_ODB=$B
+    && m targets-extract-bank TARGETS_WORK=build/targets/sram_cg TARGETS_BANK_ODB=$B && m in-context-views
 }
+IN_CONTEXT="REPAIR_TREE_VIEWS=views/in_context/release_1_0 REPAIR_ECO_VIEWS=views/in_context/release_1_2"
 
 step bank_build bank_build &
 bank_pid=$!
-step top_place m repair-top-place
-place_rc=$?
+step top_place m repair-top-place && step top_layout m repair-top-odb $IN_CONTEXT
+top_rc=$?
 wait "$bank_pid" || { echo "release: the bank of release 1.2 did not build"; exit 1; }
-[ "$place_rc" = 0 ] || { echo "release: the top of release 1.4 did not place"; exit 1; }
+[ "$top_rc" = 0 ] || { echo "release: the top of release 1.4 did not reach the end of its ECO rounds"; exit 1; }
+step in_context m in-context-check || exit 1
 
 # RELEASE 1.4
+# The bank's sign-off reads only the bank's build, and the top's levels check reads its report.
+step bank_signoff m repair-bank-signoff SIGNOFF_FLAGS=--release &
+bank_signoff_pid=$!
 top_build() {
-  m repair-top && m repair-extract && m repair-handoff
+  m repair-top $IN_CONTEXT && m repair-extract && m repair-handoff
 }
 refresh_views() {
   local file built
@@ -78,13 +84,10 @@ refresh_views() {
   done
 }
 
-step top_build top_build || { echo "release: the top of release 1.4 did not build"; exit 1; }
-step views refresh_views || exit 1
+step top_build top_build || { wait "$bank_signoff_pid"; echo "release: the top of release 1.4 did not build"; exit 1; }
+step views refresh_views || { wait "$bank_signoff_pid"; exit 1; }
+wait "$bank_signoff_pid" || failed=1
 
-# The bank's sign-off first: the top's levels check reads its report.
-step bank_record m repair-bank-record
-step bank_signoff m repair-bank-signoff SIGNOFF_FLAGS=--release
-step top_record m repair-top-record TOP_SIGNOFF_JOBS="$TOP_JOBS"
 ( step own_checks nice -n 5 make --no-print-directory -k repair-checks repair-check-model; \
   echo $? > "$OUT/own_checks.rc" ) &
 own_pid=$!
