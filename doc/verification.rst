@@ -486,26 +486,33 @@ flight, which the design also waits for (design review J1).
 Scenario D also sweeps a ``READ_UNIQUE`` at seven offsets behind an
 ``UPDATE`` of bank 5 that is queued behind three ``LOOKUP`` packets of the
 same bank, over four rounds, so that the ``UPDATE`` takes every entry of the
-bank's answer ring at every offset. The sweep runs twice. In the second pass
-two ``LOOKUP`` packets of banks 6 and 7 follow the ``UPDATE`` on channel 0,
-and their answers take the channel's merge in the two cycles in which the
-``UPDATED`` is ready. The ``UPDATED`` is then still owed when the snoop's
-result returns, which is the case for the owed-update mask of a snoop in
-flight. With entry 2 of that mask dropped in every slot while the snoop's
-result is outstanding (``l2f_snoop_dist.sv``, the last branch of
-``order_next``), the first pass alone passes and the second fails at cycle
-9,140 (seed 1), where the snoop is answered ``DT PD WU`` in the same cycle
-as the ``UPDATED``. The top's mutants check still lists that mutant as a
-survivor, because it drops the bit in one of the 12 snoop slots only. Each
-pass takes five requests of the bank and one slot, so, as we read it, the
-passes whose ``UPDATE`` lands in ring entry 2 all use slots of one residue
-modulo 4, and the mutated slot is never among them. This is a listed
-weakness of the bench, and the sweep needs a slot step apart from the
-ring's.
+bank's answer ring at every offset. A second sweep adds two ``LOOKUP``
+packets of banks 6 and 7 behind the ``UPDATE`` on channel 0, whose answers
+take the channel's merge in the two cycles in which the ``UPDATED`` is
+ready. The ``UPDATED`` is then still owed when the snoop's result returns,
+which is the case for the owed-update mask of a snoop in flight.
 
-The second pass has no slack to spare, since it rests on the merge's
+Each pass takes five requests of the bank and one snoop, so the ring entry
+and the snoop slot both move by one a pass, and one sweep meets ring entry
+2 in three of the 12 slots. The second sweep therefore runs four times,
+with one snoop to bank 0 before each repeat, which moves the slot by one
+against the entry. The run prints the slots in which a snoop at offsets 1
+to 6 met the ``UPDATE`` in entry 2 (all 12 on release 1.4). With entry 2 of
+the mask dropped while the snoop's result is outstanding
+(``l2f_snoop_dist.sv``, the last branch of ``order_next``), in one slot
+chosen at run time, the ordering run fails for every slot, at cycles 9,140
+to 11,648 (seed 1), where the snoop is answered ``DT PD WU`` in the same
+cycle as the ``UPDATED``. With a single sweep it failed in slots 0, 4 and 8
+only.
+
+These sweeps have no slack to spare, since they rest on the merge's
 round-robin state, the landing register's pacing and the tag pipeline's
 write slot. The run prints how many passes left the ``UPDATED`` behind both
-other answers (28 of 28 on release 1.4), so that a change of that timing
-shows. The ordering run takes 10,784 cycles at seed 1 (9,981 without the
-second pass).
+other answers, so that a change of that timing shows. The ordering run
+takes 13,244 cycles at seed 1.
+
+On the release 1.4 sources the top's mutants check (sign-off of run
+``l2f_top_repair_4``) catches 29 of 30 mutants and 19 of 20 control
+mutants. Its survivors 20 and 90 are a victim queue entry above 3 and the
+reset of one progress bit gate, the same cases as top 19 and 90 under
+Mutants.

@@ -38,3 +38,4 @@ l2f_sram_cg_1,bank,sram_cg,7.7,0.0,6.2,0,0,2825.2,e660068,"release 1.2 placement
 l2f_top_repair_1,top,eco,4.2,0.0,5.1,0,0,4091.8,e5b7f4f,"release 1.3: top laid out again from the patched RTL around the release 1.2 bank; 25,491 cells at the flow's synthesis (25,483 by sign-off); 12 threads; no overflow at global route (setup +20.9 ps, hold +5.1 ps from the flow); detailed route clean; ECO round: 58 resized, 12 hold buffers, 223 nets routed again; SIGNOFF PASS l2f_top_repair and l2f_bank_repair with --record (31 checks each, power 125.3 and 14.27 mW); flat func setup +3.9 ps at SS, hold +5.1 ps at FF, shift +4.42 ns and +5.1 ps; own checks pass; views 57a420f"
 l2f_top_repair_2,top,eco,-2.5,-2.5,5.2,0,0,4886.7,8c0d0da,"release 1.4: top laid out again from the patched RTL around the release 1.2 bank (rebuilt from the same sources on the way); 29,613 cells at the flow's synthesis; 12 threads; no overflow at global route (setup +20.1 ps at the 20 ps margin, hold +5.3 ps); detailed route clean in 51 min; ECO round: 42 resized, 10 hold buffers, 4 repeaters, one clock buffer copy, 150 nets routed again, then setup -2.5 ps on one endpoint (u_wb_buffer/sent_bank_q[1] to rel_valid[4]) by the flow and by sign-off slack; not signed off; in signoff/pending"
 l2f_top_repair_3,top,eco,4.5,0.0,7.0,0,0,4630.0,4172e61,"release 1.4: top laid out again from synthesis with the Icarus-clean snoop order RTL (equivalent), the clock leaf split naming fix and two ECO rounds; 29,644 cells at the flow's synthesis; 12 threads; no overflow at global route (setup +20.1 ps at the 20 ps margin); detailed route clean in 64 min; round 1: 21 resized, 4 repeaters, 89 nets routed again, then -3.0 ps; round 2: 1 sized for slew, 2 Vt swaps, 8 nets, then +4.5 ps; l2f_top_repair SIGNOFF FAIL only on a stale pending row and the uncommitted views (both mended, not re-run); l2f_bank_repair SIGNOFF PASS with --record; own checks pass but flat func setup -4.0 ps at SS on one bank input path"
+l2f_top_repair_4,top,eco,4.5,0.0,7.0,0,0,4630.0,d62d6ec,"release 1.4: ECO rounds of run 3 again on its routed database with 25 ps more setup uncertainty at the bank inputs (the bank model leaves out its own derate); round 1: 24 resized, 4 repeaters, 101 nets routed again, then -3.0 ps; round 2: 8 nets, then +4.5 ps; flat func setup +4.5 ps at SS (was -4.0), hold +6.2 ps at FF; every own check passes; SIGNOFF PASS l2f_bank_repair and l2f_top_repair with --record (31 checks each); top mutants 29 of 30 after the bench's four sweeps; not a release run"

@@ -74,11 +74,11 @@ l2f_top_repair,excepted_endpoints,0
 l2f_top_repair,exceptions,1
 l2f_top_repair,hold_slack_ns,0.006991
 l2f_top_repair,period_ns,0.941
-l2f_top_repair,power_mw,126.46
-l2f_top_repair,setup_slack_ns,0.00452
+l2f_top_repair,power_mw,126.461
+l2f_top_repair,setup_slack_ns,0.004523
 l2f_top_repair,synth_cells,29636
 l2f_top_repair,timed_endpoints,21525
-l2f_top_repair,wire_length_um,397541
+l2f_top_repair,wire_length_um,397539
 l2f_top_sram_cg,bench_clean_sweep_cycles,526
 l2f_top_sram_cg,bench_credit_to_request_cycles,2
 l2f_top_sram_cg,bench_flush_cycles_per_line,2

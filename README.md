@@ -9,10 +9,10 @@ the L2 data banks through a credit-based writeback port and invalidates every
 line, while the interconnect keeps snooping. The block is built in ASAP7 at
 one clock of 941 ps (1.0625 GHz).
 
-![Routed top level](runs/l2f_top_repair_1.png)
+![Routed top level](runs/l2f_top_repair_4.png)
 
-The picture shows the routed top of release 1.3 (run `l2f_top_repair_1`,
-after its ECO round): the eight banks as hard blocks, south row R0 and
+The picture shows the routed top of release 1.4 (run `l2f_top_repair_4`,
+after its ECO rounds): the eight banks as hard blocks, south row R0 and
 north row MX, with the top's logic in the spine between them.
 
 ## Release 1.4
@@ -44,34 +44,32 @@ targets and configurations as release 1.3, around the unchanged bank of
 release 1.2. Release 1.3's own top is not part of this build; `make
 repair-top` at commit e431b91 builds it.
 
-**Status: laid out, not signed off.** The top was laid out again from
-the sources of commit 4172e61 (run `l2f_top_repair_3`, record
-`runs/l2f_top_repair_3.rst`), with the top's ECO now in two rounds, after
-which the flow reads +4.5 ps of setup at SS. A full run of `l2f_top_repair`
-with `--record` passed every check but two items of bookkeeping: a pending
-row that no longer fails, and the hand-off views, which were not yet
-committed. Both are mended (`views/release_1_4` holds this run's views),
-and the configuration has not been run again since. Sign-off reads setup
-+4.5 ps at SS and hold +7.0 ps at FF.
+**Status: signed off on the kept build, no release run yet.** The top
+was laid out again from the sources of commit 4172e61 (run
+`l2f_top_repair_3`), and its ECO rounds were run again on that routed
+database with the bank inputs' derate allowed for (run `l2f_top_repair_4`,
+record `runs/l2f_top_repair_4.rst`). The bank's model leaves out the 5%
+derate of the bank's own input path and clock, so the top's ECO gives the
+setup checks at the bank inputs 25 ps more uncertainty in its rounds and
+writes its SDC without it. On that database and the bench of commit
+d62d6ec, both configurations gave `SIGNOFF PASS` with `--record` (31
+checks each): setup +4.5 ps at SS and hold +7.0 ps at FF at the top,
+126.5 mW. Every own check passes: flat timing of both levels (`func` setup
++4.5 ps at SS, hold +6.2 ps at FF, `shift` met), the clock report
+(insertion at most 471.3 ps, skew 67.2 ps at SS), hold and SLVT shares, the
+floorplan shares, the IR split (1.118% together), scan shift through every
+chain, the reset check and the hand-off models against flat timing.
+`views/release_1_4` holds this run's views, and `signoff/pending` is empty.
 
-Flat timing of both levels, one of the project's own checks, misses setup
-at SS by 4.0 ps on one endpoint, from `u_req_dist/head_fill[1]` to a
-register of `u_bank7`'s request queue behind a hold buffer, where the
-bank's model reads the bank input at +19.1 ps. The model leaves out the 5%
-derate of the bank's own input path and clock, so the top's ECO now gives
-setup checks at the bank inputs 25 ps more uncertainty. That change is
-committed, but no layout from it has been read by flat timing or signed
-off yet, and the miss stands in `signoff/pending`. Every other own check
-passed on run `l2f_top_repair_3`: the clock report, hold, SLVT and
-floorplan shares, scan shift through every chain, the reset check and the
-hand-off models against flat timing.
-
-The bank, unchanged and rebuilt from the same sources, gave `SIGNOFF PASS
-l2f_bank_repair` with `--record` (31 checks) on the final bench. The top's
-`bench`, `coverage` and `mutants` pass on these sources. The mutant of one
-snoop slot's owed-update mask still survives, since the bench's new pass
-reaches that mask in three of the 12 slots only (the verification note,
-"Release 1.4"). There has been no release run.
+The bench's ordering run now reaches every snoop slot with the owed-update
+case, and the top's mutants check catches 29 of 30 mutants (the
+verification note, "Release 1.4"). The design counts as signed off only
+after a release run from a clean checkout, which has not been run on these
+sources. `make release` now lays the top out beside the bank's build on
+committed copies of the bank's in-context views (`views/in_context`),
+checks them against the build, and signs the bank off while the top's
+GDS, extraction and hand-off are made. That arrangement has been read
+through with `make -n` on a clean clone, but not run.
 
 ## Release 1.3
 
@@ -269,7 +267,7 @@ of release 1.2 has not been run yet. Open items of release 1.2:
 | 1.1 | `STATUS` bit 5, writeback sent, in the top's metal layers | c35a4a8 |
 | 1.2 | SRAM clock gates in the bank, as a placement change | 6cf1858, not yet released |
 | 1.3 | flush start after owed responses, channel 0 pacing, `scan_en` timed in shift; top laid out again | signed off on the build of e5b7f4f (views 57a420f), replaced by 1.4 before a release run |
-| 1.4 | data-carrying snoop answers after the `UPDATED` they reflect, `UPDATE` held while a `FILL` is owed; top laid out again | laid out from 8c0d0da, one endpoint 2.5 ps short of setup, not signed off |
+| 1.4 | data-carrying snoop answers after the `UPDATED` they reflect, `UPDATE` held while a `FILL` is owed; top laid out again | signed off on the kept build of d62d6ec (run `l2f_top_repair_4`), no release run yet |
 
 ## Targets and results
 
@@ -332,7 +330,7 @@ figures differ from route 5's (setup +8.1 ps, flat hold +5.1 ps there).
 | `tools/` | floorplan check, cell counts, layout pictures, target scripts |
 | `doc/` | specification, interface, protocol models, budgets, floorplan, integration notes, design review, verification |
 | `runs/` | run table, run records and layout pictures |
-| `views/` | hand-off LEF and Liberty of both levels (the top's Liberty with early copies for hold) and the manifest of every hand-off file, written by `make handoff-commit` |
+| `views/` | hand-off LEF and Liberty of both levels (the top's Liberty with early copies for hold) and the manifest of every hand-off file, written by `make handoff-commit`; in `views/in_context`, copies of the Liberty and LEF of the bank's in-context views of releases 1.0 and 1.2, written by `make in-context-commit` from a build of the bank |
 
 ## Tools
 
@@ -349,7 +347,7 @@ installs the Debian packages it uses.
 | `make test` | the CI checks (below); the test command |
 | `make model` | the two protocol models with rumur (outside CI, about five minutes) |
 | `make bank-final`, `make top-final` | each level to GDS; `make bank-place` and the like stop earlier |
-| `make bank-eco`, `make top-eco` | ECO on a routed level with its own extraction, written as the `eco` variant (the bank one round; the top a second round, after extracting again, while a corner's worst slack is under 2 ps); both levels are signed off, modelled and handed off from their `eco` variants |
+| `make bank-eco`, `make top-eco` | ECO on a routed level with its own extraction, written as the `eco` variant (the bank one round; the top a second round, after extracting again, while a corner's worst slack is under 2 ps); both levels are signed off, modelled and handed off from their `eco` variants; the top's GDS merge, the only step that reads the bank's GDS, is `make top-eco-final` |
 | `make parasitics-compare` | the 20 worst setup and hold endpoints of each level, timed with extraction and with the placement estimate |
 | `make bank-abstract` | the bank's own LEF and Liberty views, one corner a session, with an ideal edge at `clk`; the top's flow and sign-off read models written the same way with the clock slew of the top's tree at the bank's first buffer (`build/l2f_bank/views_context`) |
 | `make bank-signoff`, `make top-signoff` | the `signoff` command on each level |
@@ -373,10 +371,12 @@ installs the Debian packages it uses.
 | `make sram-cg-interface` | every arc of the new bank's models against release 1.0's, and its LEF apart from the first line |
 | `make sram-cg-bank-signoff`, `make sram-cg-top-signoff`, `make sram-cg-own`, `make sram-cg-drc-windows` | release 1.2's two configurations, its own checks, and sign-off's `drc` with further seeds until every bank window holding a changed net is judged |
 | `make repair-sources` | release 1.4: the patches of `eco/repair` (release 1.3) and `eco/snoop_order` applied after those of releases 1.1 and 1.2 to a copy (`build/eco/repair/src`) |
-| `make repair-top-place`, `make repair-top-route`, `make repair-top` | release 1.4's top from the patched RTL in `build/l2f_top_repair`: to placement on the committed release 1.2 bank views, to routing on release 1.0's in-context bank views, and its ECO round on release 1.2's in-context views |
+| `make repair-top-place`, `make repair-top-route`, `make repair-top-odb`, `make repair-top` | release 1.4's top from the patched RTL in `build/l2f_top_repair`: to placement on the committed release 1.2 bank views, to routing on release 1.0's in-context bank views, its ECO rounds on release 1.2's in-context views (`repair-top-odb` stops before the GDS merge); `REPAIR_TREE_VIEWS` and `REPAIR_ECO_VIEWS` name other copies of those views |
+| `make in-context-commit`, `make in-context-check` | the Liberty and LEF of both in-context bank views copied from the build into `views/in_context`, and a compare that fails unless the build equals those copies byte for byte |
+| `make restore-dates` | dates each tracked file by its last commit, for a new checkout beside a kept build folder, so that the rules that compare dates rebuild only what changed |
 | `make repair-handoff`, `make repair-bank-signoff`, `make repair-top-signoff`, `make repair-own` | release 1.4's hand-off (`build/handoff_repair`, committed by `make repair-handoff-commit` to `views/release_1_4`), its two configurations and its own checks (flat timing, clock report, shares, reset, models, scan shift) |
 | `make signoff` | release 1.4 from a clean checkout: release 1.0's bank with its ECO round and release 1.2's clock gates on it, then the new top, the hand-off, both sign-offs and the own checks (`make signoff-repair`) |
-| `make release` | release 1.4 from a clean checkout, as `make signoff` but with both configurations as release runs (`tools/release.sh`); at commit 2ee7124 it is release 1.2's: release 1.0's bank and top and release 1.1's change are built without being signed off again, then release 1.2 is built, handed off, and its two configurations are signed off as release runs (`signoff run --release`) after runs of their recorded checks, with its own checks and DRC windows; the committed views of release 1.2 are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release` |
+| `make release` | release 1.4 from a clean checkout, as `make signoff` but with both configurations as release runs (`tools/release.sh`): the bank of releases 1.0 and 1.2 is built without being signed off again, and beside it the top is laid out to the end of its ECO rounds on the committed in-context views, which the bank's build must then equal; the bank is signed off while the top's GDS, extraction and hand-off are made, then the top with the own checks; both runs compare with the committed record; the committed views of release 1.4 are replaced by the build's (each change named in `build/release/views_changed.txt`), and steps, times and verdicts go to `build/release`; at commit 2ee7124 it is release 1.2's |
 
 `make test` runs three lists side by side, all on the release 1.4 sources:
 
@@ -407,13 +407,15 @@ under Mutants.
 
 ## Open items
 
-`signoff/pending` holds one row, the top's setup miss of release 1.4 (its
-status above). These are open or were not checked:
+`signoff/pending` is empty. These are open or were not checked:
 
 - Release 1.4 has had no release run (`make release`), and releases 1.2
   and 1.3 had none either. The last release 1.3 run, from a clean clone of
   f95b5e0, placed the top byte for byte as the signed-off build and rebuilt
-  release 1.2's bank with equal views before its session ended.
+  release 1.2's bank with equal views, including the in-context views now
+  committed in `views/in_context`, before its session ended. Its bank
+  build alone took 3.5 hours, so the release run now lays out the top
+  beside it; that arrangement has not yet been run.
 - A snoop answer with `DataTransfer` also waits for every `UPDATE` that its
   bank takes while the snoop's lookup is in progress, whatever the set
   (design review J1). With `UPDATE` packets to four other sets of the bank
