@@ -68,8 +68,11 @@ after a release run from a clean checkout, which has not been run on these
 sources. `make release` now lays the top out beside the bank's build on
 committed copies of the bank's in-context views (`views/in_context`),
 checks them against the build, and signs the bank off while the top's
-GDS, extraction and hand-off are made. That arrangement has been read
-through with `make -n` on a clean clone, but not run.
+GDS, extraction and hand-off are made. On a clean clone of 77f86f4, the
+top's placement, clock tree and global route on the committed copies came
+out byte for byte as the kept build's (`3_place.odb`, `4_cts.odb`,
+`5_1_grt.odb`). The later steps of that arrangement have been read
+through with `make -n` but not run.
 
 ## Release 1.3
 
@@ -391,8 +394,8 @@ installs the Debian packages it uses.
   netlist.
 
 It ends with a line `N passed, N failed`. On a clean clone of commit
-180e833 it passed 12 of 12 in 42 minutes with an empty HOME, beside a
-release run of the same machine.
+77f86f4 it passed 12 of 12 in 47 minutes with an empty HOME, beside a
+12-thread layout run on the same machine.
 
 ## Testbench
 
@@ -415,7 +418,8 @@ under Mutants.
   release 1.2's bank with equal views, including the in-context views now
   committed in `views/in_context`, before its session ended. Its bank
   build alone took 3.5 hours, so the release run now lays out the top
-  beside it; that arrangement has not yet been run.
+  beside it; that arrangement has been run only as far as the top's
+  global route.
 - A snoop answer with `DataTransfer` also waits for every `UPDATE` that its
   bank takes while the snoop's lookup is in progress, whatever the set
   (design review J1). With `UPDATE` packets to four other sets of the bank
