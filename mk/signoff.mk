@@ -27,8 +27,8 @@ signoff-own: signoff-top
 	$(MAKE) --no-print-directory -k check-reset-x check-scan-final targets
 
 # RELEASE
-# Release 1.3 from a clean checkout: what it starts from is built without being signed off again, and its two
-# configurations are signed off as release runs (--release) after runs that record their figures. Steps,
+# Release 1.4 from a clean checkout: what it starts from is built without being signed off again, and its two
+# configurations are signed off as release runs (--release), which compare with the committed record. Steps,
 # times and verdicts in build/release. See tools/release.sh.
 release:
 	tools/release.sh
