@@ -160,6 +160,16 @@ repair-top-record: repair-sources
 	mkdir -p build/targets/runs/l2f_top_repair
 	cp build/release/record_top_repair/report.json build/targets/runs/l2f_top_repair/report.json
 
+# The top's IR-split fault (targets_ir_bank_over), which runs only in a release run, reads a report of the top's
+# ir check that was written before the run: a run empties its own folder. The release run makes it with this
+# partial run beside the bank's sign-off, which takes 8 cores.
+.PHONY: repair-top-ir-run
+TOP_IR_JOBS ?= 6
+repair-top-ir-run: repair-sources
+	signoff run signoff/l2f_top_repair.toml --only ir --out build/release/ir_top_repair -j $(TOP_IR_JOBS)
+	mkdir -p build/targets/runs/l2f_top_repair
+	cp build/release/ir_top_repair/report.json build/targets/runs/l2f_top_repair/report.json
+
 # OWN CHECKS
 # Flat timing of both levels in both modes, the clock report, the hold, SLVT and floorplan shares, scan
 # shift through every chain, the reset check on the patched RTL and the hand-off models against flat timing.
