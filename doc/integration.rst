@@ -8,15 +8,21 @@ Every output leaves from a register. The port formats and the outcome of
 every request are in "Mikeno-L2F interface". This note gives what the chip
 needs to place the block, clock it, feed it, reset it and test it.
 
-This is release 1.0, at 12 victim queue entries. A clean build of both
-levels gives ``SIGNOFF PASS`` for ``l2f_bank`` and ``l2f_top`` as release
-runs, and the project's own checks pass on it (release 1.0 run records).
-The hand-off views in ``views/`` come from that build. Releases 1.1 and 1.2
-change the top's metal layers and the bank's SRAM clocks, and their views are
-in ``views/release_1_1`` and ``views/release_1_2`` (the sections on each
-below). Every figure below names the run that gave it,
-and the runs are recorded in ``runs/``. A figure that rests on the bank's
-abstract views or on the SRAM's typical-only model is marked as an estimate.
+This is release 1.4, at 12 victim queue entries. Its bank is the bank of
+release 1.0 with the SRAM clock gates of release 1.2, and its top is laid out
+again from the RTL of release 1.4 (run ``l2f_top_repair_4``), on which
+``l2f_bank_repair`` and ``l2f_top_repair`` gave ``SIGNOFF PASS`` and the
+project's own checks pass. ``make release`` from a clean checkout rebuilt
+both final databases and every hand-off file byte for byte (run
+``release_1_4_run_1``); there the top's configuration failed one planted
+fault of the run's own arrangement, so release 1.4 is not yet signed off by
+a release run (see the README). Its hand-off views are in
+``views/release_1_4``.
+The ports, pins, outline, supply pins and budgets are those of release 1.0,
+so sections that only describe them keep release 1.0's runs. Every figure
+below names the run that gave it, and the runs are recorded in ``runs/``. A
+figure that rests on the bank's abstract views or on the SRAM's
+typical-only model is marked as an estimate.
 
 .. list-table:: Runs that give the figures
    :header-rows: 1
@@ -24,6 +30,17 @@ abstract views or on the SRAM's typical-only model is marked as an estimate.
    * - run
      - level
      - state
+   * - ``release_1_4_run_1``
+     - both levels, 12 entries
+     - release 1.4 from a clean checkout of a445de6: the final databases of
+       both levels and every hand-off file of ``l2f_top_repair_4`` again,
+       byte for byte; the bank signed off as a release run, the top's run
+       failed one planted fault
+   * - ``l2f_top_repair_4``
+     - top, 12 entries
+     - release 1.4: the top laid out again around the bank of release 1.2,
+       signed off after its ECO rounds with setup +4.5 ps at SS; flat
+       timing of both levels +4.5 ps at SS and hold +6.2 ps at FF
    * - ``l2f_top_release_1_0_run_2``
      - top, 12 entries
      - release 1.0: clean build on the bank's in-context models, signed off
@@ -79,10 +96,9 @@ cycle after it and 30 ps of setup uncertainty. The minimum delay of every
 port is 0 for hold, with 10 ps of hold uncertainty. Every input is driven by
 a ``BUFx2_ASAP7_75t_L`` and every output loaded with 4 fF.
 
-The slack columns come from flat timing of the released top,
-``l2f_top_release_1_0_run_2`` after its ECO round, with the eight banks of
-the same build. Each
-level is read with its final netlist and one extraction of its final
+The slack columns come from flat timing of the top of release 1.4,
+``l2f_top_repair_4`` after its ECO rounds, with the eight banks of release
+1.2. Each level is read with its final netlist and one extraction of its final
 database, which serves both corners, so the FF figures carry the same wire
 RC as the SS figures. Setup is timed at SS and hold at FF, in func with
 propagated clocks, over every path that starts at an input or ends at an
@@ -94,7 +110,7 @@ cell reads and the 41 response and writeback bits that the design drives as
 
 .. BEGIN PORT TABLE (written by tools/port_table.py)
 
-.. list-table:: Ports of ``l2f_top`` (written by ``tools/port_table.py`` from rtl/l2f_top.sv, constraints/l2f_top_func.sdc, constraints/l2f_top_shift.sdc and flow/l2f_top/pins.tcl, slack from flat timing of ``l2f_top_release_1_0_run_2`` after its ECO round, with the eight banks of the same build)
+.. list-table:: Ports of ``l2f_top`` (written by ``tools/port_table.py`` from rtl/l2f_top.sv, constraints/l2f_top_func.sdc, constraints/l2f_top_shift.sdc and flow/l2f_top/pins.tcl, slack from flat timing of ``l2f_top_repair_4`` after its ECO rounds, with the eight banks of release 1.2)
    :header-rows: 1
 
    * - port
@@ -125,8 +141,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +56.2 ps
-     - +37.1 ps
+     - +85.3 ps
+     - +23.8 ps
    * - ``req0_valid``
      - in
      - 1
@@ -135,8 +151,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +232.9 ps
-     - +24.8 ps
+     - +222.7 ps
+     - +39.1 ps
    * - ``req0_ready``
      - out
      - 1
@@ -145,8 +161,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +217.5 ps
-     - +145.9 ps
+     - +313.7 ps
+     - +91.7 ps
    * - ``req0_data[63:0]``
      - in
      - 64
@@ -155,8 +171,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +123.6 ps on bit 0, bits 56:48 not read
-     - +7.4 ps on bit 46, bits 56:48 not read
+     - +93.7 ps on bit 58, bits 56:48 not read
+     - +12.3 ps on bit 57, bits 56:48 not read
    * - ``req0_rsp_valid``
      - out
      - 1
@@ -165,8 +181,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +259.8 ps
-     - +126.4 ps
+     - +286.6 ps
+     - +114.8 ps
    * - ``req0_rsp_data[47:0]``
      - out
      - 48
@@ -175,8 +191,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +209.6 ps on bit 0, bits 35:30 constant
-     - +60.2 ps on bit 15, bits 35:30 constant
+     - +172.3 ps on bit 6, bits 35:30 constant
+     - +81.7 ps on bit 8, bits 35:30 constant
    * - ``req1_valid``
      - in
      - 1
@@ -185,8 +201,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +148.6 ps
-     - +64.3 ps
+     - +161.2 ps
+     - +84.6 ps
    * - ``req1_ready``
      - out
      - 1
@@ -195,8 +211,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +313.2 ps
-     - +98.4 ps
+     - +297.1 ps
+     - +112.8 ps
    * - ``req1_data[63:0]``
      - in
      - 64
@@ -205,8 +221,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +103.1 ps on bit 57, bits 56:48, 39:34 not read
-     - +5.3 ps on bit 44, bits 56:48, 39:34 not read
+     - +18.7 ps on bit 57, bits 56:48, 39:34 not read
+     - +15.0 ps on bit 59, bits 56:48, 39:34 not read
    * - ``req1_rsp_valid``
      - out
      - 1
@@ -215,8 +231,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +290.9 ps
-     - +118.5 ps
+     - +284.1 ps
+     - +113.1 ps
    * - ``req1_rsp_data[47:0]``
      - out
      - 48
@@ -225,8 +241,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +204.2 ps on bit 47, bits 35:8 constant
-     - +102.6 ps on bit 36, bits 35:8 constant
+     - +230.3 ps on bit 4, bits 35:8 constant
+     - +104.1 ps on bit 43, bits 35:8 constant
    * - ``snp_valid``
      - in
      - 1
@@ -235,8 +251,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +178.0 ps
-     - +20.6 ps
+     - +108.3 ps
+     - +51.8 ps
    * - ``snp_ready``
      - out
      - 1
@@ -245,8 +261,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +296.9 ps
-     - +59.3 ps
+     - +141.4 ps
+     - +138.8 ps
    * - ``snp_data[55:0]``
      - in
      - 56
@@ -255,8 +271,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +93.7 ps on bit 2, bits 51:34 not read
-     - +8.0 ps on bit 5, bits 51:34 not read
+     - +127.0 ps on bit 55, bits 51:34 not read
+     - +16.4 ps on bit 9, bits 51:34 not read
    * - ``snp_rsp_valid``
      - out
      - 1
@@ -265,8 +281,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +282.7 ps
-     - +67.1 ps
+     - +187.7 ps
+     - +113.2 ps
    * - ``snp_rsp_data[7:0]``
      - out
      - 8
@@ -275,8 +291,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 471 ps
      - 440 ps
      - 2.0 ns
-     - +115.7 ps on bit 1
-     - +73.1 ps on bit 2
+     - +60.9 ps on bit 7
+     - +127.8 ps on bit 5
    * - ``wb_valid``
      - out
      - 1
@@ -285,8 +301,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 424 ps
      - 487 ps
      - 2.0 ns
-     - +334.3 ps
-     - +71.3 ps
+     - +195.2 ps
+     - +128.2 ps
    * - ``wb_data[47:0]``
      - out
      - 48
@@ -295,8 +311,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 424 ps
      - 487 ps
      - 2.0 ns
-     - +221.2 ps on bit 0, bits 47:41 constant
-     - +67.2 ps on bit 38, bits 47:41 constant
+     - +185.1 ps on bit 0, bits 47:41 constant
+     - +51.5 ps on bit 26, bits 47:41 constant
    * - ``wb_credit``
      - in
      - 1
@@ -305,8 +321,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 424 ps
      - 487 ps
      - 2.0 ns
-     - +101.5 ps
-     - +106.2 ps
+     - +200.8 ps
+     - +44.8 ps
    * - ``scan_en``
      - in
      - 1
@@ -325,8 +341,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +176.6 ps on bit 5
-     - +12.8 ps on bit 9
+     - +190.8 ps on bit 5
+     - +24.4 ps on bit 0
    * - ``scan_in[7:6, 3:2]``
      - in
      - 4
@@ -335,8 +351,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +72.1 ps on bit 2
-     - +52.7 ps on bit 3
+     - +88.6 ps on bit 2
+     - +61.7 ps on bit 7
    * - ``scan_out[9:8, 5:4, 1:0]``
      - out
      - 6
@@ -345,8 +361,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +115.2 ps on bit 8
-     - +40.3 ps on bit 4
+     - +122.5 ps on bit 8
+     - +30.5 ps on bit 4
    * - ``scan_out[7:6, 3:2]``
      - out
      - 4
@@ -355,8 +371,8 @@ cell reads and the 41 response and writeback bits that the design drives as
      - 376 ps
      - 535 ps
      - 2.0 ns
-     - +303.2 ps on bit 3
-     - +101.5 ps on bit 7
+     - +333.9 ps on bit 7
+     - +80.4 ps on bit 6
 
 .. END PORT TABLE
 
@@ -432,11 +448,25 @@ it.
      - 64.3 ps
      - same
      - ``l2f_top_release_1_0_run_2`` after its ECO round
+   * - SS
+     - 404.1 to 471.3 ps
+     - 67.2 ps
+     - flat clock report over all 26,857 flop and SRAM clock pins with
+       extracted wires, release 1.4 (estimate for the SRAM pins)
+     - ``l2f_top_repair_4``
+   * - FF
+     - 258.6 to 300.0 ps
+     - 41.4 ps
+     - same
+     - ``l2f_top_repair_4``
 
 The limits are 595 ps of insertion to any flop or SRAM clock pin and 100 ps
-of skew across the whole block. The last two rows are the released block
-(``make clock-report``), and the latest pin at both corners is the pick
-register ``u_wb_buffer/oldest_q[4]``.
+of skew across the whole block. The last two rows are release 1.4
+(``make repair-checks``). Its latest pin is the clock pin of
+``u_bank7/g_sram[3]`` at SS and the pick register
+``u_wb_buffer/oldest_q[13]`` at FF. The two rows above them are release
+1.0, whose latest pin at both corners was the pick register
+``u_wb_buffer/oldest_q[4]``.
 
 The cluster clock controller must give:
 
@@ -446,10 +476,9 @@ The cluster clock controller must give:
 - an edge at our pin early enough that the chip's registers at the other end
   of each port see it when our registers do. The port budgets count from the
   mean clock arrival that the SDC takes. Sign-off's port skew check reads the
-  449 port registers of the released build at a mean of 405.2 ps at SS,
-  315.7 ps at TT and 265.2 ps at FF, each within 20.3 ps of it (sign-off of
-  ``l2f_top_release_1_0_run_2``). Any difference counts against the port
-  budgets;
+  457 port registers of release 1.4 at a mean of 392.9 ps at SS, 304.2 ps at
+  TT and 254.2 ps at FF, each within 14.1 ps of it (sign-off of
+  ``l2f_top_repair_4``). Any difference counts against the port budgets;
 - a driver at least as strong as ``BUFx2_ASAP7_75t_L``, which the SDCs take
   on every input.
 
@@ -709,10 +738,20 @@ lines and ``VDD`` has a fifth fewer feed points.
      - ``VSS``
      - run
    * - bank
+     - 0.22%
+     - 0.19%
+     - the bank of release 1.2, sign-off ``l2f_bank_repair`` (estimate:
+       SRAMs at 2.0 mW)
+   * - top
+     - 0.79%
+     - 0.90%
+     - ``l2f_top_repair_4`` after its ECO rounds (estimate: SRAMs at
+       2.0 mW)
+   * - bank, release 1.0
      - 0.33%
      - 0.33%
      - ``l2f_bank_route_5`` (estimate: SRAMs at 2.0 mW)
-   * - top
+   * - top, release 1.0
      - 1.18%
      - 1.40%
      - ``l2f_top_release_1_0_run_2`` after its ECO round (estimate: SRAMs at
@@ -736,17 +775,18 @@ Power
      - power
      - source
    * - one bank
-     - 23.4 mW, of which 8.0 mW are its four SRAMs at 2.0 mW each (estimate)
-     - sign-off of ``l2f_bank_route_5``, ``runs/signoff.csv``
+     - 14.27 mW, of which 8.0 mW are its four SRAMs at 2.0 mW each (estimate)
+     - sign-off of the bank of release 1.2 (``l2f_bank_repair``),
+       ``runs/signoff.csv``
    * - eight banks
-     - 186.9 mW (estimate)
+     - 114.1 mW (estimate)
      - eight times the bank, with the activity of ``u_bank0``
    * - the top's own logic
-     - 11.1 mW
+     - 12.3 mW
      - the block's figure less the eight banks
    * - block
-     - 198.0 mW (estimate)
-     - sign-off of ``l2f_top_release_1_0_run_2`` after its ECO round,
+     - 126.5 mW (estimate)
+     - sign-off of ``l2f_top_repair_4`` after its ECO rounds,
        ``runs/signoff.csv``
 
 The bank's sign-off runs the top-level bench with the bank as ``u_bank0`` and
@@ -786,22 +826,19 @@ enables every clock gate.
    * - 8
      - west edge
      - top flops in the southern half of the spine
-     - 1,738
+     - 1,961
    * - 9
      - west edge
      - top flops in the northern half of the spine
-     - 1,737
+     - 1,960
 
-In release 1.1 chain 8 holds the spare flop that keeps ``STATUS`` bit 5 and
-is 1,739 flops long; every other chain keeps its length.
-
-The lengths were counted by the chain trace of ``tests/scan/scan_chains.py``
-on the globally placed top and bank of ``l2f_top_place_8`` (commit c453303),
-and the flow's own stitch reports the same. The scan shift simulation
-(``make check-scan-final``) shifted every chain at these lengths through
-the final netlists of ``l2f_top_release_1_0_run_2``. The bank's 2,861 flops are every
-flop of its netlist, the top's 3,491 flops are split as 16 chain ends and
-two halves, and spare flops are on no chain. No chain inverts, so
+The scan shift simulation of release 1.4 (``make repair-check-scan``)
+shifted every chain at these lengths through the final netlists of
+``l2f_top_repair_4``. The bank's 2,861 flops are every flop of its
+netlist, the top's 3,937 flops are split as 16 chain ends and two halves,
+and spare flops are on no chain. Release 1.0 had 3,491 top flops, with
+chains 8 and 9 at 1,738 and 1,737, and release 1.1 added its spare flop
+to chain 8. No chain inverts, so
 ``scan_out[n]`` repeats ``scan_in[n]`` a chain length later. A full load
 therefore takes 2,863 shift cycles, 28.6 us at 100 MHz.
 
@@ -809,9 +846,9 @@ Shift timing comes from the shift SDCs. The clock is 10 ns, and every port
 has 2.0 ns outside the block in both directions, so ``scan_in`` must be valid
 by 2.0 ns after the shift edge, and ``scan_out`` settles at least 2.0 ns
 before the next one. The minimum delay is 0 for hold. Flat timing of
-release 1.3 (run ``l2f_top_repair_1``, ``make repair-checks``) meets shift
-setup by 4.42 ns at SS, on a path from ``scan_en``, and shift hold by
-5.1 ps at FF.
+release 1.4 (run ``l2f_top_repair_4``, ``make repair-checks``) meets shift
+setup by 4.33 ns at SS, on a path from ``scan_en`` to a clock gate in
+``u_bank3``, and shift hold by 6.2 ps at FF.
 
 ``scan_en`` must be 0 in function and 1 in shift. In shift it is timed like
 every other input, with 2.0 ns outside the block: it may change from the
@@ -1153,7 +1190,8 @@ filler cells, which the other leaves out.
 ``write_timing_model`` gives one clock-to-output table per arc, the late
 one, and at the top flat timing's earliest arrivals at the outputs lie up to
 35.5 ps under it at SS and 21.1 ps at FF (``wb_data`` at both corners,
-release build). Each of the top's models therefore has an early copy
+release build of release 1.0), and 34.3 and 20.1 ps on the ``wb_`` port in
+release 1.4 (``l2f_top_repair_4``). Each of the top's models therefore has an early copy
 (``l2f_top_SS_early.lib``, ``l2f_top_TT_early.lib``,
 ``l2f_top_FF_early.lib``), written in the same session, whose clock-to-output
 tables are anchored in the same way at the earliest arrival. Everything else
@@ -1205,15 +1243,26 @@ differ from release 1.0's as follows:
 ``make eco-handoff-commit`` copies the LEF, Liberty files and manifest to
 ``views/release_1_1``.
 
+Release 1.4's views are written the same way by ``make repair-handoff``
+into ``build/handoff_repair``, from the top of ``l2f_top_repair_4`` after
+its ECO rounds and the bank of release 1.2, and ``make
+repair-handoff-commit`` copies them to ``views/release_1_4``. The top's
+models are written against the bank's in-context models of release 1.2. The
+release run ``release_1_4_run_1`` built every hand-off file of both levels
+again with the sums that the committed manifest gives. Only the manifest
+differed, in the two source lines that name the flow's own GDS files, which
+carry their dates, and the manifest in ``views/release_1_4`` is that run's.
+
 We check each level's models against flat timing of the level with its
 parasitics (``make check-model``): for the worst five arcs of each interface,
 and for the shortest and longest clock-tree paths, model and flat timing must
 agree within 5 ps at SS and FF. The check reads the sign-off run's netlists
-and parasitics, and the model as text. On the release build the bank's
-models pass within 3.2 ps at SS and 2.5 ps at FF, and the top's models pass
-with every compared arc within 0.1 ps at both corners (within 0.1 ps on
-route 5 as well), since they are written from the same flat timing: there the check shows that the model holds what flat
-timing gives (ports, corners, table reading, the anchoring above), and it
+and parasitics, and the model as text. On release 1.4 (``make
+repair-check-model`` on ``l2f_top_repair_4``) the bank's models pass within
+3.2 ps at SS and 2.5 ps at FF, and the top's models pass with every
+compared arc within 0.1 ps at both corners, as on the release build of
+release 1.0 and on route 5, since they are written from the same flat
+timing: there the check shows that the model holds what flat timing gives (ports, corners, table reading, the anchoring above), and it
 fails on a planted 20 ps shift of one table. The top's early copies are
 checked the same way against the earliest arrivals, and that check fails
 when the fastest table is moved 20 ps late. It does not measure an error of

@@ -44,35 +44,38 @@ targets and configurations as release 1.3, around the unchanged bank of
 release 1.2. Release 1.3's own top is not part of this build; `make
 repair-top` at commit e431b91 builds it.
 
-**Status: signed off on the kept build, no release run yet.** The top
-was laid out again from the sources of commit 4172e61 (run
-`l2f_top_repair_3`), and its ECO rounds were run again on that routed
-database with the bank inputs' derate allowed for (run `l2f_top_repair_4`,
-record `runs/l2f_top_repair_4.rst`). The bank's model leaves out the 5%
-derate of the bank's own input path and clock, so the top's ECO gives the
-setup checks at the bank inputs 25 ps more uncertainty in its rounds and
-writes its SDC without it. On that database and the bench of commit
+**Status: signed off on the kept build; the first release run failed one
+planted fault of the run's own arrangement.** The top was laid out again
+from the sources of commit 4172e61 (run `l2f_top_repair_3`), and its ECO
+rounds were run again on that routed database (run `l2f_top_repair_4`,
+record `runs/l2f_top_repair_4.rst`). The ECO rounds give the setup checks
+at the bank inputs 25 ps more uncertainty than the SDC and write the SDC
+without it, because the bank's model leaves out the 5% derate of the
+bank's own input path and clock. On that database and the bench of commit
 d62d6ec, both configurations gave `SIGNOFF PASS` with `--record` (31
-checks each): setup +4.5 ps at SS and hold +7.0 ps at FF at the top,
-126.5 mW. Every own check passes: flat timing of both levels (`func` setup
-+4.5 ps at SS, hold +6.2 ps at FF, `shift` met), the clock report
-(insertion at most 471.3 ps, skew 67.2 ps at SS), hold and SLVT shares, the
-floorplan shares, the IR split (1.118% together), scan shift through every
-chain, the reset check and the hand-off models against flat timing.
-`views/release_1_4` holds this run's views, and `signoff/pending` is empty.
+checks each), and every own check passes. The figures are under "Targets
+and results".
 
-The bench's ordering run now reaches every snoop slot with the owed-update
+`make release` from a clean clone of a445de6 (record
+`runs/release_1_4_run_1.rst`) laid the top out beside the bank's build on
+the committed in-context views of the bank (`views/in_context`), which the
+bank's build equalled. Both levels' final databases and every hand-off
+file came out byte for byte as the kept build's, and every recorded figure
+was measured again. `l2f_bank_repair` gave `SIGNOFF PASS` as a release
+run, and the own checks, the IR split and scan shift through every chain
+passed. `l2f_top_repair` passed 30 checks and failed `faults` on one
+planted fault that runs only in a release run (`targets_ir_bank_over`): it
+reads a report of the top's ir check from an earlier run, which the
+release run no longer made. Commit ed18c3a adds that run as the step
+`top_ir` (`make repair-top-ir-run`). In the same folder the step and the
+fault's command without the fault then passed, but the fault itself runs
+only in a full release run, so release 1.4 is not yet signed off by a
+release run. `signoff/pending` is empty, and `views/release_1_4` holds the
+release's views.
+
+The bench's ordering run reaches every snoop slot with the owed-update
 case, and the top's mutants check catches 29 of 30 mutants (the
-verification note, "Release 1.4"). The design counts as signed off only
-after a release run from a clean checkout, which has not been run on these
-sources. `make release` now lays the top out beside the bank's build on
-committed copies of the bank's in-context views (`views/in_context`),
-checks them against the build, and signs the bank off while the top's
-GDS, extraction and hand-off are made. On a clean clone of 77f86f4, the
-top's placement, clock tree and global route on the committed copies came
-out byte for byte as the kept build's (`3_place.odb`, `4_cts.odb`,
-`5_1_grt.odb`). The later steps of that arrangement have been read
-through with `make -n` but not run.
+verification note, "Release 1.4").
 
 ## Release 1.3
 
@@ -156,7 +159,7 @@ views byte for byte. Commit 9522c81 adds early copies of the top's timing
 models for hold to the build of 85509a6, and changes no RTL, constraint or
 flow script. The same build was first made from cfbc7a6, where two faults of
 the make files showed and were mended (commits b7b0639 and becb990). The
-figures below come from that build (record `runs/release_1_0_run_2.rst`),
+figures of release 1.0 come from that build (record `runs/release_1_0_run_2.rst`),
 and the unattended runs on 85509a6 and 9522c81 repeated its top databases
 byte for byte, its recorded figures and its views. The bank is the
 signed-off bank of run `l2f_bank_route_5`, whose views and recorded figures
@@ -270,53 +273,55 @@ of release 1.2 has not been run yet. Open items of release 1.2:
 | 1.1 | `STATUS` bit 5, writeback sent, in the top's metal layers | c35a4a8 |
 | 1.2 | SRAM clock gates in the bank, as a placement change | 6cf1858, not yet released |
 | 1.3 | flush start after owed responses, channel 0 pacing, `scan_en` timed in shift; top laid out again | signed off on the build of e5b7f4f (views 57a420f), replaced by 1.4 before a release run |
-| 1.4 | data-carrying snoop answers after the `UPDATED` they reflect, `UPDATE` held while a `FILL` is owed; top laid out again | signed off on the kept build of d62d6ec (run `l2f_top_repair_4`), no release run yet |
+| 1.4 | data-carrying snoop answers after the `UPDATED` they reflect, `UPDATE` held while a `FILL` is owed; top laid out again | signed off on the kept build of d62d6ec (run `l2f_top_repair_4`); release run on a445de6 failed one planted fault, mended in ed18c3a |
 
 ## Targets and results
 
-Each figure names the run that made it. Sign-off figures are the `signoff`
-command's, with extracted parasitics; flat figures are the project's own
-scripts on the same extraction of both levels. Paths through the SRAMs rest
-on its typical-only model, with a 10% derate, and are estimates. "Release
-build" is run `l2f_top_release_1_0_run_2` after its ECO round, with the
-eight banks of the same build.
+These are the figures of release 1.4. Each names the run that made it:
+`l2f_top_repair_4` is the top laid out again after its ECO rounds, around
+the eight banks of release 1.2, and `release_1_4_run_1` is the release run
+from a clean checkout of a445de6, which rebuilt both final databases byte
+for byte and gave every figure again. Sign-off figures are the `signoff` command's, with extracted
+parasitics; flat figures are the project's own scripts on the same
+extraction of both levels. Paths through the SRAMs rest on its
+typical-only model, with a 10% derate, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, bank | 941 ps at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | sign-off: setup +7.8 ps at SS, hold +9.8 ps at FF, no pin over the 150 ps slew limit | `l2f_bank_route_5`, again in the release build |
-| clock, top | same | sign-off: setup +6.4 ps at SS, hold +5.7 ps, met in both modes at SS and FF, no pin over the 150 ps slew limit | release build |
-| flat timing, both levels | same, with each level's extracted parasitics | `func` setup +6.4 ps at SS, hold +5.3 ps at FF; `shift` setup met by 7.49 ns, hold +5.7 ps at FF | `make flat-timing` on the release build |
-| port budgets | requests 376 ps, writebacks 424 ps, snoops 471 ps | in the SDC from the mean clock arrival; `sdc` and `constrained` pass; every port row of the integration notes with its measured slack (worst port setup +56.2 ps at SS on `rst_n`, hold +5.3 ps at FF on `req1_data[44]`) | release build, `make port-slack` |
-| clock insertion | at most 595 ps | flat: 490.8 ps at SS, 322.1 ps at FF | `make clock-report` on the release build |
-| clock skew | at most 100 ps | flat: 84.3 ps at SS, 64.3 ps at FF over 26,411 flop and SRAM clock pins, the pick registers' 35 ps of useful skew included | same |
-| hold buffers | under 10% of cell area | 4.36% of the whole block, 4.51% of the top's own | `make target-hold` on the release build |
-| SLVT cells | at most 25% | 2.5% of the block's cells | `make target-slvt` on the release build |
-| partition utilisation | 53% | 54.4% of the 9,977 um2 core (53 +- 2 checked) | `make target-floorplan` on the release build |
-| channels between partitions | at most 12 um | 9.936 um | `make target-floorplan` on the release build |
-| static IR drop | 3% per rail (top 2.0%, bank 1.0%) | bank 0.33% on each rail; top 1.18% `VDD`, 1.40% `VSS`; together at most 1.737% | sign-off of both levels on the release build, `make target-ir` |
-| cells, bank | about 20,000 | 17,528 at synthesis, with 2,861 flops and 4 SRAMs (`VQ_DEPTH` 12) | `l2f_bank_route_5` |
-| cells, top's own | about 14,000 | 25,342 at synthesis | release build |
-| cells, block | about 174,000 | about 165,570 (8 x 17,528 + 25,342) | synthesis |
+| clock, bank | 941 ps at SS, 5% OCV, 30 ps setup and 10 ps hold uncertainty | sign-off: setup +7.7 ps at SS, hold +6.2 ps at FF, no pin over the 150 ps slew limit | `l2f_bank_repair` sign-off |
+| clock, top | same | sign-off: setup +4.5 ps at SS, hold +7.0 ps at FF, met in both modes at SS, TT and FF, no pin over the 150 ps slew limit | `l2f_top_repair` sign-off |
+| flat timing, both levels | same, with each level's extracted parasitics | `func` setup +4.5 ps at SS, hold +6.2 ps at FF; `shift` setup met by 4.33 ns, hold +6.2 ps at FF | `make repair-checks` |
+| port budgets | requests 376 ps, writebacks 424 ps, snoops 471 ps | in the SDC from the mean clock arrival; `sdc` and `constrained` pass; every port row of the integration notes with its measured slack (worst port setup +18.7 ps at SS on `req1_data[57]`, hold +12.3 ps at FF on `req0_data[57]`) | `make port-slack` on `l2f_top_repair_4` |
+| clock insertion | at most 595 ps | flat: 471.3 ps at SS, 300.0 ps at FF | `make repair-checks` |
+| clock skew | at most 100 ps | flat: 67.2 ps at SS, 41.4 ps at FF over 26,857 flop and SRAM clock pins | same |
+| hold buffers | under 10% of cell area | 4.25% of the whole block, 3.86% of the top's own | same |
+| SLVT cells | at most 25% | 2.5% of the block's cells | same |
+| partition utilisation | 53% | 54.4% of the 9,977 um2 core (53 +- 2 checked) | same |
+| channels between partitions | at most 12 um | 9.936 um | same |
+| static IR drop | 3% per rail (top 2.0%, bank 1.0%) | bank 0.22% `VDD`, 0.19% `VSS`; top 0.79% `VDD`, 0.90% `VSS`; together at most 1.118% | sign-off of both levels, `make repair-target-ir` |
+| power at the workload, SS | release 1.2's goals: block at most 142 mW, bank at most 16.3 mW | block 126.5 mW, bank 14.27 mW | sign-off of both levels |
+| cells, bank | about 20,000 | 17,528 at synthesis, with 2,861 flops and 4 SRAMs (`VQ_DEPTH` 12); release 1.2 added 13 cells and removed 4 | `l2f_bank_route_5`, `l2f_sram_cg_1` |
+| cells, top's own | about 14,000 | 29,636 at synthesis, 26,430 without buffers and ties, 3,937 flops | `l2f_top_repair` sign-off |
+| cells, block | about 174,000 | about 169,860 (8 x 17,528 + 29,636) | synthesis |
 | SRAMs | 32 | 32 | |
-| die | at most 109,850 um2 | 468.72 x 234.36 um, 109,849 um2 (`goals` passes) | release build |
+| die | at most 109,850 um2 | 468.72 x 234.36 um, 109,849 um2 (`goals` passes) | `l2f_top_repair` sign-off |
 | flush throughput | 2.0 cycles per line | 2.000 (also at `VQ_DEPTH` 4 and 8) | bench `test=workload`, `make bench-depths` |
 | clean sweep | at most 544 cycles | 526 | bench `test=clean_sweep` |
 | snoop latency, farthest bank | at most 9 cycles | 8 | bench `test=snoop_latency` |
 | credit to request | at most 2 cycles | 2 | bench `test=credit` |
-| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS as a release run, 30 checks; figures recorded in `runs/signoff.csv` | unattended release runs on 85509a6 and 9522c81 (`l2f_bank_route_5`) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS as a release run, 32 checks, DRC on 226 of the 1,128 windows; power 198.0 mW at the bench's workload; figures recorded in `runs/signoff.csv` | release build, and again in the unattended release runs on 85509a6 and 9522c81 (`l2f_top_release_1_0_run_4`: faults 10 of 10) |
+| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS as a release run, 31 checks; figures recorded in `runs/signoff.csv` | `release_1_4_run_1` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with `--record`, 31 checks, DRC on the windows that the command draws; mutants 29 of 30; figures recorded in `runs/signoff.csv`. As a release run, 30 checks passed and `faults` failed on `targets_ir_bank_over` (mended in ed18c3a, not yet run again) | `l2f_top_repair_4`, `release_1_4_run_1` |
 
-The bench figures come from the release runs of both levels, with 12 victim
-queue entries, and CI gives the same four. The top's own logic is above its
-estimate. Its writeback buffer (11,378 cells at route 5's synthesis) and
-snoop distribution (7,745) hold most of the difference, in the comparators of
-the snoop search, the victim intake and the sent list, and the buffer's four
-picks. The bank comes in under its estimate.
+The bench figures come from the sign-off runs of both levels, with 12
+victim queue entries, and CI gives the same four. The top's own logic is
+above its estimate. At route 5's synthesis its writeback buffer (11,378
+cells) and snoop distribution (7,745) held most of the difference, in the
+comparators of the snoop search, the victim intake and the sent list, and
+the buffer's four picks, and releases 1.3 and 1.4 add the owed-response
+and snoop ordering logic. The bank comes in under its estimate.
 
-The block was first signed off on commit f84b3a9 (bank route 5, top route 5
-with its ECO round, `runs/l2f_top_route_5.rst`). The release build's top is
-a new layout, placed and clocked on the bank's in-context models, so its
-figures differ from route 5's (setup +8.1 ps, flat hold +5.1 ps there).
+The figures of release 1.0 are in its release run records
+(`runs/release_1_0_run_2.rst`, `runs/release_1_0_run_4.rst`).
 
 ## Layout of the repository
 
@@ -412,14 +417,16 @@ under Mutants.
 
 `signoff/pending` is empty. These are open or were not checked:
 
-- Release 1.4 has had no release run (`make release`), and releases 1.2
-  and 1.3 had none either. The last release 1.3 run, from a clean clone of
-  f95b5e0, placed the top byte for byte as the signed-off build and rebuilt
-  release 1.2's bank with equal views, including the in-context views now
-  committed in `views/in_context`, before its session ended. Its bank
-  build alone took 3.5 hours, so the release run now lays out the top
-  beside it; that arrangement has been run only as far as the top's
-  global route.
+- Release 1.4's release run on a445de6 failed the planted fault
+  `targets_ir_bank_over` in the top's configuration, because no earlier run
+  had written the top's ir report that it reads (`runs/release_1_4_run_1.rst`).
+  Commit ed18c3a adds the step that writes it, and no release run has run
+  since, so release 1.4 is signed off on the kept build only. Releases 1.2
+  and 1.3 had no release run of their own. The release run of release 1.4
+  rebuilds release 1.2's bank and signs it off as `l2f_bank_repair`.
+- The release run's clone had no copy of the locked limits beside it, so
+  its two sign-off runs did not compare `lock`. A release run must start
+  with them in place.
 - A snoop answer with `DataTransfer` also waits for every `UPDATE` that its
   bank takes while the snoop's lookup is in progress, whatever the set
   (design review J1). With `UPDATE` packets to four other sets of the bank
@@ -475,7 +482,8 @@ under Mutants.
   tables is therefore moved to flat timing at the SDC's 4 fF, the latest
   arrival in the models and the earliest in their early copies for hold
   (flat timing's earliest arrivals lie up to 35.5 ps at SS and 21.1 ps at FF
-  under the late tables, release build). Around that load the tables keep the
+  under the late tables in release 1.0's build, 34.3 and 20.1 ps in
+  release 1.4). Around that load the tables keep the
   driver's own slope and leave out a long last wire (`scan_out[8]`,
   `wb_data[0]`). The bank's models have no early copy.
 - The top's models and their early copies are written from the same flat
@@ -486,18 +494,21 @@ under Mutants.
 - The top's flow and sign-off read the bank's in-context models, written
   with the mean clock slew that the top's tree gives at the banks' first
   buffer (32 ps at SS). Across the eight banks that slew runs from 28.0 to
-  40.9 ps at SS (`make bank-clock-slew`, release build), so a bank at the
+  40.9 ps at SS (`make bank-clock-slew`, release 1.0's build), so a bank at the
   ends of that range is timed a few picoseconds off on the models; flat
   timing reads each bank at its own slew.
 - The top's ECO round routes 67 nets again in about 15 minutes, because the
   detailed router's first passes still sweep the whole die.
-- The bank's minimum input delay stays 0. Flat hold at FF reads +5.3 ps on
-  the release build, which leaves little room to raise it.
+- The bank's minimum input delay stays 0. Flat hold at FF reads +6.2 ps in
+  release 1.4 (+5.3 ps in release 1.0), which leaves little room to raise
+  it.
 - The top's tree stage puts a buffer in front of every pin under its 16 ps
-  hold margin once the capped repair stops (1,729 in the release build);
+  hold margin once the capped repair stops (1,729 in release 1.0's build);
   pins with under 40 ps of setup slack are left alone.
 - The top's flow times the bank models without the bank's 5% derate on
   their setup and hold checks (up to 19 ps at SS); flat timing covers them.
+  The ECO rounds of release 1.4 give the bank inputs 25 ps more setup
+  uncertainty for it, a flat allowance rather than the derate per path.
 - The hold share script cross-checks the database's hold buffers against the
   base variant's logs only, so the 5 hold buffers of the top's ECO round and
   the bank's traded ones are counted from the database but not from a log.
