@@ -162,7 +162,7 @@ repair-top-record: repair-sources
 
 # The top's IR-split fault (targets_ir_bank_over), which runs only in a release run, reads a report of the top's
 # ir check that was written before the run: a run empties its own folder. The release run makes it with this
-# partial run beside the bank's sign-off, which takes 8 cores.
+# partial run once the bank's sign-off has written the report that the top's ir check reads.
 .PHONY: repair-top-ir-run
 TOP_IR_JOBS ?= 6
 repair-top-ir-run: repair-sources

@@ -5,8 +5,8 @@
 # again from the patched RTL, to the end of its ECO rounds, on the committed copies of the bank's
 # in-context Liberty and LEF (views/in_context), which the bank's build must then equal. Once the bank is
 # done, its configuration is signed off as a release run (signoff run --release) while the top's GDS,
-# extraction and hand-off and a partial run of the top's ir check are made, and then the top's configuration,
-# with the project's own checks.
+# extraction and hand-off are made. Then a partial run of the top's ir check, which reads the bank's report,
+# and the top's configuration are run, with the project's own checks beside them.
 # Both runs compare their figures with the committed record (runs/signoff.csv), which they may not write.
 #
 # The committed views of release 1.4 (LEF and Liberty of both levels, the top's early copies, and the
@@ -87,13 +87,14 @@ refresh_views() {
 
 step top_build top_build || { wait "$bank_signoff_pid"; echo "release: the top of release 1.4 did not build"; exit 1; }
 step views refresh_views || { wait "$bank_signoff_pid"; exit 1; }
-# The top's IR-split fault reads this report of the top's ir check (mk/repair.mk).
-step top_ir m repair-top-ir-run || failed=1
 wait "$bank_signoff_pid" || failed=1
 
 ( step own_checks nice -n 5 make --no-print-directory -k repair-checks repair-check-model; \
   echo $? > "$OUT/own_checks.rc" ) &
 own_pid=$!
+# The top's IR-split fault reads this report of the top's ir check (mk/repair.mk). The ir check itself reads
+# the bank's sign-off report, so it waits for the bank's run.
+step top_ir m repair-top-ir-run TOP_IR_JOBS="$TOP_JOBS" || failed=1
 step top_signoff m repair-top-signoff SIGNOFF_FLAGS=--release TOP_SIGNOFF_JOBS="$TOP_JOBS"
 wait "$own_pid"
 [ "$(cat "$OUT/own_checks.rc" 2>/dev/null)" = 0 ] || failed=1

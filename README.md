@@ -17,8 +17,8 @@ north row MX, with the top's logic in the spine between them.
 
 ## Release 1.4
 
-Release 1.4 is release 1.0 with these changes, all of them visible at the
-ports and stated in the interface specification:
+Release 1.4 is release 1.0 with these changes. The interface specification
+states each of them but the clock gates, which do not show at the ports.
 
 | change | since | RTL, bench and model patch | layout |
 |---|---|---|---|
