@@ -274,8 +274,10 @@ checked:
   byte for byte: builds of the same sources have given it two sums of the
   same size, first differing at global route, while its DEF, netlist,
   SPEF (but for its date line) and hand-off files repeat
-  (`runs/release_1_1_run_2.rst`, "Byte for byte"). The release run of
-  release 1.4 on a445de6 gave the kept sum. The cause has not been found.
+  (`runs/release_1_1_run_2.rst`, "Byte for byte"). Release 1.4's release
+  run on a445de6 gave the kept sum of release 1.2's `sram_cg` database and
+  the stopped one on 5847553 the other (`runs/release_1_4_run_2.rst`). The
+  cause has not been found.
 - The hand-off GDS and SPEF files are written without dates, so their sums
   repeat between builds. The flow's own GDS files, which the manifest names
   among its sources, still carry their dates.
