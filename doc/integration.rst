@@ -855,9 +855,12 @@ every other input, with 2.0 ns outside the block: it may change from the
 mean clock arrival at the port registers after a shift edge and must be
 settled 2.0 ns after it. In the bank's shift sign-off timing
 (``l2f_bank_repair``) it meets setup by 7.2 ns at SS and hold at FF, its
-closest hold path being SRAM 0's chip enable. In flat timing of release 1.3
-(run ``l2f_top_repair_1``) the paths from ``scan_en`` meet setup by 4.42 ns
-at SS and hold by 27.0 ps at FF. The functional SDC holds it at 0, so
+closest hold path being SRAM 0's chip enable. In flat timing of release 1.4
+(``make repair-scan-en-paths`` on the build of run ``release_1_4_run_2``,
+whose top database and bank parasitics equal ``l2f_top_repair_4``'s) the
+paths from ``scan_en`` meet setup by 4.33 ns at SS, at a clock gate in
+``u_bank3``, and hold by 37.3 ps at FF, at a flop of the flush sequencer.
+The functional SDC holds it at 0, so
 a capture pulse at the functional period is timed only once ``scan_en`` has
 been low for a full shift cycle or ``clk`` was stopped while it fell. The
 timing models are written in ``func``, so they carry no check on

@@ -185,7 +185,7 @@ REPAIR_TARGETS = TOP_WORK=$(REPAIR_TOP_WORK) TOP_VARIANT=eco TOP_VIEWS=$(REPAIR_
 
 .PHONY: repair-extract repair-flat-timing repair-clock-report repair-target-hold repair-target-slvt
 .PHONY: repair-target-floorplan repair-checks repair-check-scan repair-target-ir repair-check-model
-.PHONY: repair-check-model-bank repair-check-model-top repair-own
+.PHONY: repair-check-model-bank repair-check-model-top repair-own repair-scan-en-paths
 
 repair-extract:
 	$(MAKE) --no-print-directory targets-extract-bank targets-extract-top $(REPAIR_TARGETS)
@@ -197,6 +197,9 @@ repair-checks: repair-extract
 	@$(MAKE) --no-print-directory -k flat-timing clock-report target-hold target-slvt target-floorplan \
 	  $(REPAIR_TARGETS)
 	@$(MAKE) --no-print-directory check-reset-x-repair
+
+repair-scan-en-paths:
+	$(MAKE) --no-print-directory scan-en-paths $(REPAIR_TARGETS)
 
 repair-check-scan:
 	SCAN_WORK=$(CHECKS_WORK)/scan_repair SCAN_BANK_NETLIST=$(REPAIR_BANK_FINAL)/6_final.v tests/scan/run.sh bank

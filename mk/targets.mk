@@ -22,7 +22,7 @@ TARGETS_BANK_ODB ?= $(if $(filter placed,$(TARGETS_STAGE)),$(TARGETS_BANK_PLACED
 TARGETS_TOP_LOGS ?= build/l2f_top/logs/asap7/l2f_top/base
 TARGETS_BANK_LOGS ?= build/l2f_bank/logs/asap7/l2f_bank/base
 
-.PHONY: targets flat-timing clock-report bank-clock-slew target-hold target-slvt target-floorplan target-ir
+.PHONY: targets flat-timing clock-report bank-clock-slew scan-en-paths target-hold target-slvt target-floorplan target-ir
 .PHONY: targets-estimate estimate-parasitics flat-timing-estimate clock-report-estimate targets-faults
 
 targets:
@@ -66,6 +66,17 @@ bank-clock-slew:
 	@grep -hE '^(u_bank|BANK|FAIL)' $(TARGETS_WORK)/bank_clock_slew/SS.log $(TARGETS_WORK)/bank_clock_slew/FF.log
 	@for corner in SS FF; do grep -q "^BANK CLOCK SLEW $$corner: mean" $(TARGETS_WORK)/bank_clock_slew/$$corner.log \
 	  || { echo "FAIL no reading at $$corner: $(TARGETS_WORK)/bank_clock_slew/$$corner.log"; exit 1; }; done
+
+# The worst setup and hold slack of the paths from scan_en in shift, flat (a reading)
+scan-en-paths:
+	@mkdir -p $(TARGETS_WORK)/scan_en_paths
+	@for corner in SS FF; do \
+	  ( TARGETS_CORNER=$$corner TARGETS_TOP_RUN=$(TARGETS_TOP_RUN) TARGETS_BANK_RUN=$(TARGETS_BANK_RUN) \
+	    $(TARGETS_STA) tools/targets/scan_en_paths.tcl > $(TARGETS_WORK)/scan_en_paths/$$corner.log 2>&1 ) & \
+	done; wait
+	@grep -hE '^(SCAN_EN|FAIL)' $(TARGETS_WORK)/scan_en_paths/SS.log $(TARGETS_WORK)/scan_en_paths/FF.log
+	@for corner in SS FF; do [ "$$(grep -c "^SCAN_EN .* $$corner: slack" $(TARGETS_WORK)/scan_en_paths/$$corner.log)" = 2 ] \
+	  || { echo "FAIL no reading at $$corner: $(TARGETS_WORK)/scan_en_paths/$$corner.log"; exit 1; }; done
 
 # CELL SHARES AND FLOORPLAN
 target-hold:

@@ -166,6 +166,7 @@ installs the Debian packages it uses.
 | `make check-floorplan` | floorplan and scan targets of the placed bank |
 | `make check-reset-x`, `make check-scan-final` | four-state reset check, scan shift through every chain of each level's ECO-round netlist (`make check-scan` takes the newest netlist of the base variant) |
 | `make targets` | flat timing, clock report and the other targets that the sign-off command does not measure |
+| `make repair-scan-en-paths` | a reading of the worst setup and hold slack of the paths from `scan_en` in shift, flat, at SS and FF |
 | `make check-model` | each level's Liberty models at SS and FF against flat timing of the level with its parasitics, and the top's early copies against the earliest arrivals (`check-model-bank`, `check-model-top` for one level) |
 | `make bank-clock-slew` | the clock slew and arrival at each bank's first clock buffer from flat timing at SS and FF, a reading that the bank's in-context models for the top are written with |
 | `make targets-extract-bank`, `make targets-extract-top` | each level's final netlist and one extraction of its final database, laid out as a sign-off run under `build/targets/extracted`, for the planted faults that sign-off's `faults` check runs |
