@@ -30,6 +30,11 @@ typical-only model is marked as an estimate.
    * - run
      - level
      - state
+   * - ``release_1_4_run_2``
+     - both levels, 12 entries
+     - release 1.4 from a clean checkout of 5847553, stopped before its
+       sign-off runs: the top's final database and every hand-off file of
+       ``l2f_top_repair_4`` again, byte for byte; the ``scan_en`` figures
    * - ``release_1_4_run_1``
      - both levels, 12 entries
      - release 1.4 from a clean checkout of a445de6: the final databases of
