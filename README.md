@@ -271,13 +271,14 @@ checked:
   have not been judged (`make sram-cg-drc-windows` at 2ee7124).
 - The DRC check runs the deck on 226 of the top's 1,128 windows, as the
   sign-off command draws them; the other windows have not been checked.
-- The bank's final database (`l2f_bank` ECO round) has not always repeated
-  byte for byte: builds of the same sources have given it two sums of the
-  same size, first differing at global route, while its DEF, netlist,
-  SPEF (but for its date line) and hand-off files repeat
-  (`runs/release_1_1_run_2.rst`, "Byte for byte"). Release 1.4's release
-  run on a445de6 gave the kept sum of release 1.2's `sram_cg` database and
-  the stopped one on 5847553 the other (`runs/release_1_4_run_2.rst`). The
+- The bank's final databases do not repeat byte for byte. Builds of the
+  same sources have given the ECO round's database (`l2f_bank` `eco`) and
+  release 1.2's (`sram_cg`) different sums of the same size, first
+  differing at global route, while their DEF, netlists, SPEF (but for its
+  date line), LEF and Liberty repeat, and the top's databases repeat
+  (`runs/release_1_1_run_2.rst`, "Byte for byte"). Of release 1.4's three
+  release runs, the one on a445de6 gave the kept sums, and the two on the
+  next machine each gave new ones (`runs/release_1_4_run_2.rst`). The
   cause has not been found.
 - The hand-off GDS and SPEF files are written without dates, so their sums
   repeat between builds. The flow's own GDS files, which the manifest names
