@@ -12,11 +12,10 @@ This is release 1.4, at 12 victim queue entries. Its bank is the bank of
 release 1.0 with the SRAM clock gates of release 1.2, and its top is laid out
 again from the RTL of release 1.4 (run ``l2f_top_repair_4``), on which
 ``l2f_bank_repair`` and ``l2f_top_repair`` gave ``SIGNOFF PASS`` and the
-project's own checks pass. ``make release`` from a clean checkout rebuilt
-both final databases and every hand-off file byte for byte (run
-``release_1_4_run_1``); there the top's configuration failed one planted
-fault of the run's own arrangement, so release 1.4 is not yet signed off by
-a release run (see the README). Its hand-off views are in
+project's own checks pass. ``make release`` from a clean checkout of
+f61c238 rebuilt that layout and every hand-off file byte for byte and gave
+``SIGNOFF PASS`` at both levels as release runs, with every own check
+passing (run ``release_1_4_run_3``). Its hand-off views are in
 ``views/release_1_4``.
 The ports, pins, outline, supply pins and budgets are those of release 1.0,
 so sections that only describe them keep release 1.0's runs. Every figure
@@ -30,11 +29,11 @@ typical-only model is marked as an estimate.
    * - run
      - level
      - state
-   * - ``release_1_4_run_2``
+   * - ``release_1_4_run_3``
      - both levels, 12 entries
-     - release 1.4 from a clean checkout of 5847553, stopped before its
-       sign-off runs: the top's final database and every hand-off file of
-       ``l2f_top_repair_4`` again, byte for byte; the ``scan_en`` figures
+     - release 1.4 from a clean checkout of f61c238: the top's final
+       database and every hand-off file of ``l2f_top_repair_4`` again, byte
+       for byte; ``SIGNOFF PASS`` at both levels as release runs
    * - ``release_1_4_run_1``
      - both levels, 12 entries
      - release 1.4 from a clean checkout of a445de6: the final databases of
@@ -861,8 +860,8 @@ mean clock arrival at the port registers after a shift edge and must be
 settled 2.0 ns after it. In the bank's shift sign-off timing
 (``l2f_bank_repair``) it meets setup by 7.2 ns at SS and hold at FF, its
 closest hold path being SRAM 0's chip enable. In flat timing of release 1.4
-(``make repair-scan-en-paths`` on the build of run ``release_1_4_run_2``,
-whose top database and bank parasitics equal ``l2f_top_repair_4``'s) the
+(``make repair-scan-en-paths`` on the build of run ``release_1_4_run_3``)
+the
 paths from ``scan_en`` meet setup by 4.33 ns at SS, at a clock gate in
 ``u_bank3``, and hold by 37.3 ps at FF, at a flop of the flush sequencer.
 The functional SDC holds it at 0, so

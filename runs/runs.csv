@@ -41,3 +41,4 @@ l2f_top_repair_3,top,eco,4.5,0.0,7.0,0,0,4630.0,4172e61,"release 1.4: top laid o
 l2f_top_repair_4,top,eco,4.5,0.0,7.0,0,0,4630.0,d62d6ec,"release 1.4: ECO rounds of run 3 again on its routed database with 25 ps more setup uncertainty at the bank inputs (the bank model leaves out its own derate); round 1: 24 resized, 4 repeaters, 101 nets routed again, then -3.0 ps; round 2: 8 nets, then +4.5 ps; flat func setup +4.5 ps at SS (was -4.0), hold +6.2 ps at FF; every own check passes; SIGNOFF PASS l2f_bank_repair and l2f_top_repair with --record (31 checks each); top mutants 29 of 30 after the bench's four sweeps; not a release run"
 release_1_4_run_1,top,eco,4.5,0.0,7.0,0,0,4630.0,a445de6,"release run of release 1.4 from a clean clone, 4 h 54 min: top laid out beside the bank's build on the committed in-context views; both levels' final databases and every hand-off file byte for byte as l2f_top_repair_4's, every recorded figure again; SIGNOFF PASS l2f_bank_repair as a release run; l2f_top_repair 30 checks passed, faults failed on targets_ir_bank_over (the top's ir report that it reads was no longer written; step added in ed18c3a); own checks, IR split and scan shift pass; lock not compared (no locked limits beside the clone)"
 release_1_4_run_2,top,eco,,,,0,,,5847553,"release run of release 1.4 from a clean clone on a new machine, stopped after 1 h 54 min: top laid out on the committed in-context views, its final database and every hand-off file byte for byte as l2f_top_repair_4's (the bank's sram_cg database took its other sum); step top_ir failed because the top's ir check reads the bank's sign-off report, which the bank's run beside it had not written yet; moved after the bank's sign-off in f61c238; no sign-off verdict"
+release_1_4_run_3,top,eco,4.5,0.0,7.0,0,0,4630.0,f61c238,"release run of release 1.4 from a clean clone, 4 h 07 min, exit 0: top laid out on the committed in-context views, its final database and every hand-off file byte for byte as l2f_top_repair_4's (the bank's sram_cg database a third sum); SIGNOFF PASS l2f_bank_repair and l2f_top_repair as release runs (32 checks each, lock compared, top faults 10 of 10 with targets_ir_bank_over); own checks, IR split (1.118%) and scan shift pass; every recorded figure again"

@@ -54,15 +54,13 @@ bank's in-context views, whose Liberty and LEF are committed in
 `views/in_context`. The sign-off configurations are `l2f_bank_repair` and
 `l2f_top_repair`, and the hand-off views are in `views/release_1_4`.
 
-**Status: not signed off.** No release run of release 1.4 has passed yet,
-and `signoff/pending` lists that miss (`release_run`). The last finished
-layout is run `l2f_top_repair_4` on commit 77f86f4, where `l2f_bank_repair`
-and `l2f_top_repair` gave `SIGNOFF PASS` with `--record` (31 checks each)
-on the bench of commit d62d6ec and every own check passes. The last release
-run, on commit a445de6 (`runs/release_1_4_run_1.rst`), rebuilt that layout
-and every hand-off file byte for byte. It gave `SIGNOFF PASS
-l2f_bank_repair` and `SIGNOFF FAIL l2f_top_repair`, whose `faults` check
-failed on the planted fault `targets_ir_bank_over`.
+**Status: signed off.** `make release` on a clean checkout of commit
+f61c238 (`runs/release_1_4_run_3.rst`) rebuilt release 1.4 in 4 h 07 min and
+gave `SIGNOFF PASS l2f_bank_repair` (32 checks) and `SIGNOFF PASS
+l2f_top_repair` (32 checks) as release runs, and every own check
+passed. Its top database and every hand-off file equal those of run
+`l2f_top_repair_4` on commit 77f86f4, whose figures are under "Targets and
+results". `signoff/pending` is empty.
 
 ## Earlier releases
 
@@ -87,9 +85,9 @@ and CI. They run at the commits in the table.
 
 These are the figures of release 1.4. Each names the run that made it:
 `l2f_top_repair_4` is the top laid out again after its ECO rounds, around
-the eight banks of release 1.2, and `release_1_4_run_1` is the release run
-from a clean checkout of a445de6, which rebuilt both final databases byte
-for byte and gave every figure again. Sign-off figures are the `signoff` command's, with extracted
+the eight banks of release 1.2, and `release_1_4_run_3` is the release run
+from a clean checkout of f61c238, which rebuilt that layout and gave every
+figure again. Sign-off figures are the `signoff` command's, with extracted
 parasitics; flat figures are the project's own scripts on the same
 extraction of both levels. Paths through the SRAMs rest on its
 typical-only model, with a 10% derate, and are estimates.
@@ -117,8 +115,8 @@ typical-only model, with a 10% derate, and are estimates.
 | clean sweep | at most 544 cycles | 526 | bench `test=clean_sweep` |
 | snoop latency, farthest bank | at most 9 cycles | 8 | bench `test=snoop_latency` |
 | credit to request | at most 2 cycles | 2 | bench `test=credit` |
-| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS as a release run, 31 checks; figures recorded in `runs/signoff.csv` | `release_1_4_run_1` |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with `--record`, 31 checks, DRC on the windows that the command draws; mutants 29 of 30; figures recorded in `runs/signoff.csv`. As a release run, 30 checks passed and `faults` failed on `targets_ir_bank_over` (mended in ed18c3a, not yet run again) | `l2f_top_repair_4`, `release_1_4_run_1` |
+| sign-off, bank | SIGNOFF PASS | SIGNOFF PASS as a release run, 32 checks; figures as recorded in `runs/signoff.csv` | `release_1_4_run_3` |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS as a release run, 32 checks, DRC on the windows that the command draws; mutants 29 of 30; figures as recorded in `runs/signoff.csv` | `release_1_4_run_3` |
 
 The bench figures come from the sign-off runs of both levels, with 12
 victim queue entries, and CI gives the same four. The top's own logic is
@@ -228,9 +226,7 @@ under Mutants.
 
 ## Open items
 
-`signoff/pending` holds one row, `release_run`: release 1.4 has no passing
-release run yet (see the status above). These are also open or were not
-checked:
+`signoff/pending` is empty. These are open or were not checked:
 
 - A snoop answer with `DataTransfer` also waits for every `UPDATE` that its
   bank takes while the snoop's lookup is in progress, whatever the set
@@ -278,7 +274,8 @@ checked:
   date line), LEF and Liberty repeat, and the top's databases repeat
   (`runs/release_1_1_run_2.rst`, "Byte for byte"). Of release 1.4's three
   release runs, the one on a445de6 gave the kept sums, and the two on the
-  next machine each gave new ones (`runs/release_1_4_run_2.rst`). The
+  next machine each gave new ones (`runs/release_1_4_run_2.rst`,
+  `runs/release_1_4_run_3.rst`). The
   cause has not been found.
 - The hand-off GDS and SPEF files are written without dates, so their sums
   repeat between builds. The flow's own GDS files, which the manifest names
